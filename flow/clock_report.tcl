@@ -171,7 +171,9 @@ foreach inst [lsort $srams] {
     }
 }
 
-# Slew at every input of the tree: buffers, gates, flops and macros
+# Slew at every input of the tree: buffers, gates, flops and macros. Repair
+# also uses clock buffer cells on data nets, such as the gate enables, so a
+# pin counts only where a clock arrives.
 set tree_pins [get_pins -of_objects [all_registers] -filter "is_register_clock == 1"]
 foreach {master clock_pins} [list $kit_clock_cells A sky130_fd_sc_hd__sdlclkp_* CLK sky130_sram_2kbyte_1rw1r_32x512_8 {clk0 clk1}] {
     foreach name $master {
@@ -180,7 +182,7 @@ foreach {master clock_pins} [list $kit_clock_cells A sky130_fd_sc_hd__sdlclkp_* 
             continue
         }
         foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
-            if {[get_property $pin lib_pin_name] in $clock_pins} {
+            if {[get_property $pin lib_pin_name] in $clock_pins && [llength [get_property $pin clocks]] > 0} {
                 lappend tree_pins $pin
             }
         }

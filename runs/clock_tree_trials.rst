@@ -186,3 +186,61 @@ database of the first full pass (builder's tree) it failed as it should::
     hclk skew 942.6 ps over the budget of 800 ps
     register and SRAM clock pins 7777, over 150 ps: 2243
     CLOCK REPORT FAILED: 4 skews over their limits or SRAM clock pins with no register
+
+Repeaters on the upper tree
+---------------------------
+
+On the final database of the release run of 872e931 the core_clk skew at ss_100C_1v60 was
+1,109 ps against the budget of 800 ps. The latest registers sit in radar A's arm (u_bank_0,
+8,254 ps) and the earliest at the compositor (7,145 ps). Walking both paths up to the root
+shows where the time goes. Into the arm, the upper tree nets run round the macros and take
+0.4 to 1.0 ns a stage::
+
+    core_clk_tree_1790   4,344 ps
+    core_clk_tree_1789   5,095 ps
+    core_clk_tree_1773   6,053 ps
+
+To match that, the other side of the root carries nine ``clkbuf_4`` balancing stages in series
+(clock_pad_2297 to clock_pad_2305, 1.9 to 3.7 ns). Every stage that the balancing counted on
+the tree stage's global route then moves a little with the detailed route, and with 7.6 ns of
+insertion the errors add up to the skew that is left. The worst tree input slews, on nets such
+as core_clk_tree_1956_net (0.40 pF) and hclk_tree_2068_net (0.58 pF), were 0.95 ns.
+
+The trial put ``clkbuf_16`` repeaters on every tree net longer than 250 um, evenly spaced on an
+L from the driver to the input. It was built on the release run's placement with the flow of
+the candidate commit and judged at global route by ``flow/clock_report.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at ss_100C_1v60
+     - release run of 872e931
+     - with repeaters
+   * - repeaters (core_clk / hclk)
+     - none
+     - 70 / 7
+   * - balancing stages
+     - 274 at 194 inputs
+     - 346 at 201 inputs
+   * - core_clk mean insertion delay (ns)
+     - 7.65 (final database)
+     - 9.25 (global route)
+   * - core_clk skew (ps)
+     - 999 (global route), 1,109 (final)
+     - 1,773 (global route)
+   * - core_clk port registers off their mean (ps)
+     - 488 (final)
+     - 924 (global route, limit 500)
+   * - hclk skew (ps)
+     - 770 (final)
+     - 224 (global route)
+   * - hold buffers at the clock-tree stage
+     - 843
+     - 865
+
+The hclk tree, which is small and lies outside the arms, gained. For core_clk the points on the
+L mostly fell on macros, so the repeaters were moved to the nearest free rows and the wires
+between them still ran round the macros, now with one more cell each. Repeater inputs still
+saw 0.65 ns of slew. The change was not taken. The skew stays listed in ``signoff/pending``
+with its figure. A tree whose upper levels follow the channels between the macros, rather than
+the straight line between two sink groups, is the next step.

@@ -198,6 +198,83 @@ foreach inst [[block] getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 }
+# Drivers of nets over a slew or capacitance limit on the extracted wires
+# get the strongest size of their cell. Repair estimates every net that it
+# edits from the placement, which misses the routes around the macros: on the
+# release run of 872e931 it resized 3 of 9 such drivers and left 25 pins at
+# up to 1.60 ns against 1.5, on nets routed 1,000 um and more round an SRAM.
+# The wire stays as routed, so the extracted parasitics still hold for them.
+proc limit_violators {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [utl::teeStringEnd]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+        } elseif {![regexp {^(|max slew|max capacitance|Pin\s+Limit\s+(Slew|Cap)\s+Slack|-+)\s*$} $line]} {
+            stage_fail "unparsed line in the limit report: $line"
+        }
+    }
+    return $pins
+}
+
+proc size_up_drivers {} {
+    global kit_dont_use
+    set sized [dict create]
+    foreach name [limit_violators] {
+        set pin [sta::find_pin $name]
+        if {$pin ne "NULL" && $pin ne ""} {
+            set net [get_nets -of_objects $pin]
+        } elseif {[llength [get_ports -quiet $name]] == 1} {
+            set net [get_nets $name]
+        } else {
+            stage_fail "no pin or port $name"
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set inst [get_cells -of_objects $driver]
+            set inst_name [get_full_name $inst]
+            set master [get_property $inst ref_name]
+            if {[dict exists $sized $inst_name] || ![regexp {^(.+)_([0-9]+)$} $master -> family size]} {
+                continue
+            }
+            set best $master
+            set best_size $size
+            foreach cell [get_lib_cells -quiet */${family}_*] {
+                set cell_name [get_name $cell]
+                if {[regexp "^${family}_(\[0-9\]+)\$" $cell_name -> candidate] && $candidate > $best_size && $candidate <= 16
+                    && ![get_property $cell dont_use] && $cell_name ni $kit_dont_use} {
+                    set best $cell_name
+                    set best_size $candidate
+                }
+            }
+            if {$best ne $master} {
+                replace_cell $inst [lindex [get_lib_cells */$best] 0]
+                dict set sized $inst_name "$master -> $best"
+            }
+        }
+    }
+    return $sized
+}
+
+set limit_pins_before [llength [limit_violators]]
+set sized_drivers [size_up_drivers]
+
+# The resized drivers leave their nets marked for estimation, which stops the
+# repair below (EST-0104). Every net is estimated once and the extracted
+# parasitics read over the estimate again.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/5_2_route_$corner.spef
+}
+set report [open $reports/eco_sized_drivers.txt w]
+puts $report "pins_over_limits_before $limit_pins_before"
+dict for {name change} $sized_drivers {
+    puts $report "$name $change"
+}
+puts $report "pins_over_limits_after_sizing [llength [limit_violators]]"
+close $report
+
 # Setup repair sizes and swaps but inserts no buffers. Its buffering builds
 # each net's tree from the global route, which on the release run of 872e931
 # did not reach the diodes that the route stage added after it and stopped the
@@ -271,12 +348,17 @@ if {[dict size $changed] > 0} {
     set rewired_by_route [rewired_nets $changed]
 }
 
-# One round of diodes where antennas remain
+# Diodes where antennas remain, in at most two rounds. On the release run of
+# 872e931 one round left u_bank_0/stored_word[31] at a side-area ratio of 406
+# against 400 on met1. A margin of 20 here took diodes into so many nets that
+# the router stopped on a pin that its guides missed (DRT-0206).
 set antennas_before_diodes [check_antennas]
-if {$antennas_before_diodes > 0} {
+set diode_rounds 0
+while {[check_antennas] > 0 && $diode_rounds < 2} {
     repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
     global_connect
     detailed_route -output_drc $drc_report -verbose 1
+    incr diode_rounds
 }
 check_antennas -report_file $reports/eco_antennas.txt
 check_placement -verbose
@@ -308,7 +390,9 @@ puts $report "unchanged_nets_rewired_by_route $rewired_by_route"
 puts $report "antenna_violations_before_diodes $antennas_before_diodes"
 puts $report "nets_with_new_diodes [dict size $diode_nets]"
 puts $report "unchanged_nets_rewired $rewired"
+puts $report "diode_rounds $diode_rounds"
 puts $report "router_violations $markers"
+puts $report "pins_over_limits [llength [limit_violators]]"
 puts $report "antenna_violations [check_antennas]"
 puts $report "eco_minutes [expr {([clock seconds] - $started) / 60}]"
 close $report

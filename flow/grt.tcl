@@ -36,9 +36,13 @@ report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew ca
 # and test mode freed as at the tree.
 # Each round of repair is routed incrementally: the nets that it and the
 # legalizer change.
+# Slew and capacitance are repaired to 80% of their limits, since global-route
+# wire delay reads about 10% below extraction and the detailed router takes
+# some nets further round the macros. Repaired to the limits, the release run
+# of 872e931 reached sign-off with 25 pins over 1.5 ns, at up to 1.60 ns.
 unset_case_analysis [get_ports {scan_en test_mode}]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 route_counted -end_incremental -allow_congestion -verbose -congestion_report_file $out/reports/grt_congestion_design.rpt
 
@@ -66,7 +70,7 @@ set diodes [expr {[llength [[block] getInsts]] - $cells_before_diodes}]
 global_connect
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 route_counted -end_incremental -allow_congestion -verbose -congestion_report_file $out/reports/grt_congestion_diodes.rpt
 read_constraints

@@ -199,11 +199,14 @@ foreach inst [[block] getInsts] {
     }
 }
 # Drivers of nets over a slew or capacitance limit on the extracted wires
-# get the strongest size of their cell. Repair estimates every net that it
-# edits from the placement, which misses the routes around the macros: on the
-# release run of 872e931 it resized 3 of 9 such drivers and left 25 pins at
-# up to 1.60 ns against 1.5, on nets routed 1,000 um and more round an SRAM.
-# The wire stays as routed, so the extracted parasitics still hold for them.
+# get the smallest larger size of their cell that clears the net. Repair
+# estimates every net that it edits from the placement, which misses the
+# routes around the macros: on the release run of 872e931 it resized 3 of 9
+# such drivers and left 25 pins at up to 1.60 ns against 1.5, on nets routed
+# 1,000 um and more round an SRAM. The wire stays as routed, so the extracted
+# parasitics still hold for it. The smallest size keeps the extra load on the
+# driver's own inputs low: the strongest size, nor2_8 in place of nor2_1 in
+# u_spoke_a, cost the spoke input path to held_count[4] its setup slack.
 proc limit_violators {} {
     utl::teeStringBegin
     report_check_types -max_slew -max_capacitance -violators
@@ -219,18 +222,26 @@ proc limit_violators {} {
     return $pins
 }
 
+proc net_of {name} {
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && $pin ne ""} {
+        return [get_nets -of_objects $pin]
+    }
+    if {[llength [get_ports -quiet $name]] == 1} {
+        return [get_nets $name]
+    }
+    stage_fail "no pin or port $name"
+}
+
+# The net is routed again with its new driver, so a size counts only where
+# it leaves the slew within 80% of the SDC's 1.5 ns, as global-route repair
+# aims
+set slew_target 1.2
 proc size_up_drivers {} {
-    global kit_dont_use
+    global kit_dont_use slew_target
     set sized [dict create]
     foreach name [limit_violators] {
-        set pin [sta::find_pin $name]
-        if {$pin ne "NULL" && $pin ne ""} {
-            set net [get_nets -of_objects $pin]
-        } elseif {[llength [get_ports -quiet $name]] == 1} {
-            set net [get_nets $name]
-        } else {
-            stage_fail "no pin or port $name"
-        }
+        set net [net_of $name]
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
             set inst [get_cells -of_objects $driver]
             set inst_name [get_full_name $inst]
@@ -238,19 +249,32 @@ proc size_up_drivers {} {
             if {[dict exists $sized $inst_name] || ![regexp {^(.+)_([0-9]+)$} $master -> family size]} {
                 continue
             }
-            set best $master
-            set best_size $size
+            set sizes {}
             foreach cell [get_lib_cells -quiet */${family}_*] {
                 set cell_name [get_name $cell]
-                if {[regexp "^${family}_(\[0-9\]+)\$" $cell_name -> candidate] && $candidate > $best_size && $candidate <= 16
-                    && ![get_property $cell dont_use] && $cell_name ni $kit_dont_use} {
-                    set best $cell_name
-                    set best_size $candidate
+                if {[regexp "^${family}_(\[0-9\]+)\$" $cell_name -> candidate] && $candidate > $size && $candidate <= 16
+                    && ![get_property $cell dont_use] && $cell_name ni $kit_dont_use && $candidate ni $sizes} {
+                    lappend sizes $candidate
                 }
             }
-            if {$best ne $master} {
-                replace_cell $inst [lindex [get_lib_cells */$best] 0]
-                dict set sized $inst_name "$master -> $best"
+            set net_name [get_full_name $net]
+            foreach candidate [lsort -integer $sizes] {
+                replace_cell $inst [lindex [get_lib_cells */${family}_$candidate] 0]
+                dict set sized $inst_name "$master -> ${family}_$candidate"
+                set cleared 1
+                foreach pin [limit_violators] {
+                    if {[get_full_name [net_of $pin]] eq $net_name} {
+                        set cleared 0
+                    }
+                }
+                foreach pin [get_pins -of_objects $net] {
+                    if {[get_property $pin slew_max] > $slew_target} {
+                        set cleared 0
+                    }
+                }
+                if {$cleared} {
+                    break
+                }
             }
         }
     }
@@ -279,17 +303,21 @@ close $report
 # each net's tree from the global route, which on the release run of 872e931
 # did not reach the diodes that the route stage added after it and stopped the
 # stage (RSZ-0074 on u_spoke_a/_0901_).
+# Both repairs keep a margin, since the nets that they edit are timed on an
+# estimate until they are routed again. Repaired to zero on the release run's
+# routed database, setup went from +0.005 ns after repair to -0.167 ns at
+# sign-off, and hold to -0.014 ns.
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -skip_buffering
-repair_timing -hold
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering
+repair_timing -hold -hold_margin 0.03
 
 # Shift mode last, since the functional constraints cannot be read back
 read_shift_constraints
 set report [open $reports/eco_shift_hold.txt w]
 puts $report "shift_reset_removal_slack_before_ns [reset_slack]"
 puts $report "shift_hold_slack_before_ns [ns [sta::worst_slack_scene [sta::find_scene fast] min]]"
-repair_timing -hold
+repair_timing -hold -hold_margin 0.03
 puts $report "shift_reset_removal_slack_after_ns [reset_slack]"
 puts $report "shift_hold_slack_after_ns [ns [sta::worst_slack_scene [sta::find_scene fast] min]]"
 close $report

@@ -8,9 +8,9 @@ to place, connect, clock, reset, power and test a slice. What is seen at the por
 in *rvc_slice interface*, and the design behind it in *rvc_slice specification*.
 
 The slice is not signed off. The views and figures here come from the release run of commit
-872e931 (ECO at 88e8f43, final stage and later at 387520b), ``make signoff`` in a clean clone,
-and a figure from any other run names that run. The whole sign-off of the release run
-ended with ``SIGNOFF FAIL``, and its misses are listed in section Open limitations.
+f423d7c, one ``make signoff`` in a clean clone, and a figure from any other run names that run.
+The whole sign-off of the release run ended with ``SIGNOFF FAIL``, and its misses are listed in
+section Open limitations.
 
 
 Views
@@ -114,43 +114,43 @@ a loaded net without parasitics. The release run gave these figures (``make view
    * - func
      - slow
      - ``rvc_slice.v``
-     - +0.102
-     - +0.231
+     - +0.128
+     - +0.256
      - 0
    * - func
      - typical
      - ``rvc_slice_power.v``
-     - +3.170
-     - +0.029
+     - +2.901
+     - +0.082
      - 0
    * - func
      - fast
      - ``rvc_slice.v``
-     - +4.076
-     - +0.037
+     - +3.900
+     - +0.033
      - 0
    * - shift
      - slow
      - ``rvc_slice.v``
-     - +0.832
-     - +0.171
+     - +0.839
+     - +0.165
      - 0
    * - shift
      - typical
      - ``rvc_slice_power.v``
-     - +6.946
-     - +0.029
+     - +6.953
+     - +0.082
      - 0
    * - shift
      - fast
      - ``rvc_slice.v``
-     - +9.407
-     - +0.037
+     - +9.409
+     - +0.033
      - 0
 
 The sign-off of the release run found the same slacks within 5 ps. At the slow corner it gave
-+0.107 ns of setup in functional mode and +0.166 ns of hold in shift mode, where the read-back
-gives +0.102 and +0.171 ns. The worst setup path at the slow corner runs from ``spk_a_valid``
++0.130 ns of setup in functional mode and +0.163 ns of removal in shift mode, where the read-back
+gives +0.128 and +0.165 ns. The worst setup path at the slow corner runs from ``spk_a_valid``
 through three hold buffers into the skid buffer of spoke A. In shift mode the worst setup slack
 at every corner is on the bridge's crossing paths, whose bound stays at 13.333 ns.
 
@@ -294,7 +294,7 @@ trees have these cells (``build/flow/reports/clock_tree.txt``).
      - 1
      - 16
 
-The balancing added 274 ``clkbuf_4`` stages at 194 inputs of both trees.
+The balancing added 273 ``clkbuf_4`` stages at 194 inputs of both trees.
 
 The port budgets count from the mean clock arrival at the slice's registers on port paths, so the
 chip's registers that exchange data with a slice should be clocked at that mean arrival. The
@@ -316,32 +316,32 @@ no derates and an ideal edge at the port, as the Liberty models see the tree (``
      - least
      - greatest
    * - slow
-     - 7.095
-     - 6.817
-     - 7.559
-     - 3.080
-     - 2.548
-     - 3.281
+     - 7.067
+     - 6.642
+     - 7.493
+     - 2.936
+     - 2.541
+     - 3.074
    * - typical
-     - 3.915
-     - 3.772
-     - 4.170
-     - 1.691
-     - 1.412
-     - 1.809
+     - 3.898
+     - 3.730
+     - 4.133
+     - 1.612
+     - 1.405
+     - 1.696
    * - fast
-     - 2.591
-     - 2.505
-     - 2.734
-     - 1.100
-     - 0.914
-     - 1.184
+     - 2.581
+     - 2.412
+     - 2.713
+     - 1.049
+     - 0.910
+     - 1.111
 
 Sign-off holds the registers on port paths within 0.5 ns of their mean arrival on ``core_clk``
 and within 0.6 ns on ``hclk`` in functional mode, with the 5% derate and the ``buf_2`` driver of
 the constraints. In the release run both clocks stay within these limits at every corner. The
-widest spread is at the slow corner, 0.405 ns on ``core_clk`` (``u_bank_2/stored_copy[0]``,
-late) and 0.548 ns on ``hclk`` (``u_regs/u_slave/held_wdata[13]``, early). The balancing makes
+widest spread is at the slow corner, 0.468 ns on ``core_clk`` (``u_spoke_a/held_count[3]``,
+early) and 0.402 ns on ``hclk`` (``u_regs/u_slave/held_wdata[13]``, early). The balancing makes
 the tree longer than in the first full pass, whose ``core_clk`` mean at the slow corner was
 3.236 ns, because every branch is brought up to the latest one.
 
@@ -418,7 +418,7 @@ anywhere else. The feed points of the static drop check are generated from the g
 
 Fed at all 180 ``VDD`` and 182 ``VSS`` strap ends, the slice's own static drop in the sign-off
 of the release run was 0.22% on ``VDD`` (4.01 mV, at bank 4) and 0.21% on ``VSS`` (3.78 mV, at
-bank 6), at the workload's 136.3 mW. These are estimates, since the SRAM power rests on 6 mW a
+bank 6), at the workload's 136.2 mW. These are estimates, since the SRAM power rests on 6 mW a
 macro and the SRAM's typical view. The drop limit of 2% a rail is the slice's share. The drop of
 the chip's grid up to the strap ends adds to the slice's own, so the chip's budget for its grid
 is what the chip's total allows less the slice's share.
@@ -483,9 +483,8 @@ through an SRAM.
 Open limitations
 ================
 
-The slice is not signed off. The whole sign-off of the release run passed 24 checks and ended
-with ``SIGNOFF FAIL`` on the checks below (``build/signoff/rvc_slice/report.json``). The slack
-and clocks checks fail only on rows of ``signoff/pending`` under which nothing fails any more.
+The slice is not signed off. The whole sign-off of the release run passed 27 checks and ended
+with ``SIGNOFF FAIL`` on the checks below (``build/signoff/rvc_slice/report.json``).
 
 .. list-table::
    :header-rows: 1
@@ -494,36 +493,24 @@ and clocks checks fail only on rows of ``signoff/pending`` under which nothing f
    * - Check
      - Result
      - Figures
-   * - slack
-     - fail
-     - every slack met, worst setup +0.107 ns (ss_100C_1v60, from ``spk_a_valid``) and worst
-       hold +0.029 ns (tt_025C_1v80)
-   * - clocks
-     - fail
-     - clock-pin slew at most 85.4 ps against 150 ps, port registers within 0.405 ns
-       (``core_clk``) and 0.548 ns (``hclk``) of their mean
-   * - electrical
-     - fail
-     - 25 pins over the 1.5 ns slew limit at ss_100C_1v60 in both modes, worst 1.6 ns at
-       ``ANTENNA_501/DIODE`` and ``u_compositor/u_queue_a/_0647_/B``. Capacitance and fanout
-       are within their limits.
    * - antenna
-     - open, in ``signoff/pending``
-     - one net, ``u_bank_0/stored_word[31]``, at a ratio of 406.00 against 400 on met1 at
-       ``u_bank_0/_1663_/A1``
+     - fail
+     - one net, ``net9678`` (the scan enable's branch to the register groups' clock gates), at a
+       ratio of 403.97 against 400 on met1 at ``u_regs/u_core/gen_entry[11].u_gate/u_gate_split_2/SCE``
    * - record
      - fail
-     - six figures differ from those recorded for the first full pass by more than the check
-       allows: setup slack +0.107 against +0.432 ns, power 136.3 against 128.4 mW, cell area
-       540,032 against 506,271 um\ :sup:`2`, wire length 2.951 against 2.816 m, 39,863 against
-       39,019 timed endpoints and 10,449 against 9,345 excepted endpoints
+     - 10,451 excepted endpoints against the 10,449 recorded for the release run of 872e931;
+       ``signoff run --record`` on the same database then recorded this run's figures
+
+The project's own checks on the same database miss the clock-tree skew budget (core_clk 1,058,
+798 and 579 ps against 800, 600 and 350 ps at slow, typical and fast), the global-route and
+placement estimates of wire delay (-13.8% and -20.0% against 10%) and the global-route WNS
+against extracted (0.600 ns against 0.3). Every one of these misses is listed in
+``signoff/pending`` with its cause.
 
 The design's open limitations are given in *rvc_slice specification*, section Open limitations.
 For integration, these are also open:
 
-* the release run is not one ``make signoff`` in one go. It was started again three times in the
-  same clone after fixes to the flow (commits cd7beb1 and 88e8f43 for the ECO, 387520b for the
-  final stage), so its verdict does not count as the release verdict
 * the LEF gives each pin the gate and diffusion areas of the slice's cells on its net, but not the
   metal area of the slice's own wire to that pin
 * the Liberty models are functional mode only

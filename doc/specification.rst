@@ -1142,42 +1142,52 @@ The skew budget follows from the setup and hold margins. A register pair can los
 skew from setup slack, and the tightest paths, the SRAM read paths, have half a period less the
 access time, about 5.5 ns at the slow corner (section Read timing). We hold the skew across all
 ``core_clk`` registers to 0.8 ns at ss_100C_1v60, under a sixth of that window and under the
-1.75 ns clock-tree stage margin (section Stage margins). At the fast corner every picosecond of
+clock-tree stage margin (section Stage margins). At the fast corner every picosecond of
 skew beyond a path's own hold slack costs a hold buffer. The shortest paths, from one scan flop
 to the next, have a clock-to-output delay of about 0.17 ns, so we hold the skew there to
 0.35 ns, and to 0.6 ns at the typical corner. Registers on port paths must also stay within
 0.5 ns of their mean arrival at every corner, which sign-off checks, and every register and
 SRAM clock pin within 150 ps of slew at every corner, which ``make clock-report`` checks.
 
-On the final database of the release run of commit 872e931 (final stage at 387520b) the
-trees have these figures at ss_100C_1v60. The skew of ``core_clk`` is over its budget, and
-typical and fast were not measured because the report stops at the first corner that fails.
+On the final database of the release run of commit f423d7c the trees have these figures
+(``make clock-report``; typical and fast were run by hand on the same database, since the report
+stops at the first corner that fails). The skew of ``core_clk`` is over its budget at every
+corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 24 24
 
-   * - Figure
-     - ``core_clk``
-     - ``hclk``
-   * - mean insertion delay
-     - 7.653 ns
-     - 3.385 ns
-   * - skew over all registers
-     - 1,109 ps (budget 800)
-     - 770 ps
-   * - port registers off their mean
-     - 488 ps (limit 500)
-     - 559 ps (limit 600)
+   * - Figure, ``core_clk`` / ``hclk``
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - mean insertion delay (ns)
+     - 7.606 / 3.224
+     - 4.279 / 1.822
+     - 2.637 / 1.113
+   * - skew over all registers (ps)
+     - 1,058 / 560 (budget 800)
+     - 798 / 268 (budget 600)
+     - 579 / 137 (budget 350)
+   * - port registers off their mean (ps)
+     - 447 / 415
+     - 239 / 191
+     - 139 / 95
    * - clock pins over 150 ps
-     - 0 of 7,671
-     - 0 of 106
+     - 0 of 7,777
+     - 0 of 7,777
+     - 0 of 7,777
 
-Sign-off measured at most 85.4 ps of clock-pin slew at the typical corner. The balancing pads
-every branch to the latest one, which makes the insertion delay long. At global route the skew
-was 999 ps (trial of the same scripts on the same placement, run record *Release runs*), so
-most of the miss is there before detailed routing. Its
-branches have not been analysed yet.
+Sign-off measured at most 86.4 ps of clock-pin slew at the typical corner. The latest registers
+sit in radar A's arm and the earliest at the compositor. Into the arm the upper tree nets run
+round the macros and take 0.4 to 1.0 ns a stage at the slow corner, and the other side of the
+root carries nine balancing stages in series to match them. The balancing is done on the tree
+stage's global route, and every stage moves a little with the detailed route, so with 7.6 ns
+of insertion the errors add up to the skew that is left. Repeaters on the upper tree nets did
+not help, because the straight line between two sink groups mostly crosses macros (run record
+*Clock tree trials*). A tree whose upper levels follow the channels between the macros is the
+next step.
 
 
 Routing and power grid
@@ -1261,7 +1271,14 @@ met2 or met3 wire ends on a small gate alone. Hold is repaired to a margin of 0.
 clock-tree and global-route stages, so that routing and extraction leave no endpoint below
 zero. Diodes go in on the global route, where the estimate of each net's antenna ratio, with a
 margin of 20%, is known before the detailed route. The detailed route then runs once, on eight
-threads, and a diode round follows only where antennas remain. The final stage and the ECO extract with the
+threads, and a diode round follows only where antennas remain. Repair at global route takes
+slew and capacitance to 80% of their limits, because the global-route estimate of wire delay
+reads about 10% below extraction and the detailed router takes some nets further round the
+macros. The ECO then repairs against the extracted parasitics. A driver whose net is still over
+a slew or capacitance limit gets the smallest larger size that leaves the net within 1.2 ns.
+Setup is repaired to a margin of 0.1 ns and hold to 0.03 ns, because the nets that the ECO
+edits are timed on an estimate until they are routed again, and up to two diode rounds follow
+its route. The final stage and the ECO extract with the
 kit's OpenRCX calibre rules, max for the slow corner and min for the fast one, as sign-off
 does. The layer RC used before extraction (``flow/layer_rc.tcl``) is fitted to that extraction
 on this block's first routed database (section Stage margins). ``make ci-flow`` runs synthesis
@@ -1306,7 +1323,7 @@ Each stage of the flow times the design with an estimate of what later stages ad
 a setup margin for what that estimate misses. The margins below are the worst loss of slack of
 any endpoint from the stage's own timing to the extracted timing of the routed block, rounded
 up to 50 ps (``checks/correlation_margin.py --propose`` on the final database of the release
-run of commit 872e931, final stage at 387520b, with the fitted layer RC). An endpoint whose
+run of commit f423d7c, with the fitted layer RC). An endpoint whose
 slack at a stage is below that stage's margin is one to watch, and the correlation target asks
 that no endpoint with more slack than the CTS margin misses setup after extraction.
 
@@ -1320,29 +1337,30 @@ that no endpoint with more slack than the CTS margin misses setup after extracti
      - First full pass (ns)
    * - placement
      - clock tree (ideal clocks), wire detours, repair and hold buffers
-     - 4.20
+     - 3.30
      - 4.35
    * - CTS
      - routed wire against placement estimates
-     - 3.70
+     - 2.65
      - 1.75
    * - global route
      - detailed routing and extracted coupling against global-route parasitics
-     - 2.20
+     - 0.40
      - 0.80
    * - detailed route
      - sign-off extraction against the flow's extraction
      - 0.00
      - 0.00
 
-The worst losses of the release run sit at the column limit registers of bank 3
-(``u_bank_3/col_limit[6]``, +4.184 ns from placement, +3.667 ns from the clock tree and, at
-``col_limit[4]``, +2.188 ns from global route). Over the 500 worst endpoints the losses are
-3.30 ns from placement, 2.12 ns from the clock tree and 0.22 ns from global route, so the
-larger CTS and global-route margins come from a few endpoints. Those endpoints have not been
-analysed yet. The correlation run used the earlier CTS margin of 1.75 ns, and no endpoint that
-met it missed setup after extraction. The final stage extracts with the same rules as sign-off,
-so the detailed-route margin is zero.
+The worst losses of the release run of f423d7c are +3.284 ns from placement at the spoke A
+skid register (``u_spoke_a/u_skid/skid_data[1]``), +2.631 ns from the clock tree at
+``u_bank_4``'s ``din0[15]`` (an estimate on the typical-only SRAM model) and +0.394 ns from
+global route at ``u_compositor/select_index[0][6]``. Over the 500 worst endpoints the losses are
+3.28, 2.63 and 0.18 ns. The release run of 872e931 had given 4.20, 3.70 and 2.20 ns, the last
+two at the column limit registers of bank 3. The correlation
+run used the CTS margin of 3.70 ns, and no endpoint that met it missed setup after extraction.
+At 2.65 ns the result is the same, since no endpoint misses setup after extraction at all. The
+final stage extracts with the same rules as sign-off, so the detailed-route margin is zero.
 
 
 Verification

@@ -250,3 +250,83 @@ typical-only model and are estimates.
      - not read
      - `release runs <release_runs.rst>`_
 
+   * - trial: upper-tree repeaters, on the placement of the release run of 872e931
+     - a21b191 (scripts) and the trial's repeaters
+     - global route, repaired
+     - 0.000 (worst +0.535)
+     - 0.000
+     - +0.066
+     - 0
+     - n/a
+     - not read
+     - `clock tree trials <clock_tree_trials.rst>`_
+   * - trial: ECO with driver sizing, strongest size, on the routed database of the release run of 872e931
+     - before b54f168
+     - ECO; stopped in its repair (``EST-0104``)
+     - -0.313 (before repair)
+     - -0.521 (before repair)
+     - -0.286 (before repair)
+     - n/a
+     - n/a
+     - not read
+     - `slew and antenna closure <limits_closure.rst>`_
+   * - trial: the same, diode rounds at a ratio margin of 20
+     - before b54f168
+     - ECO; stopped in its first diode round (``DRT-0206``)
+     - +0.005 (after repair)
+     - not read
+     - 0.000 (after repair)
+     - n/a
+     - 5,248 markers in the first router iteration
+     - not read
+     - `slew and antenna closure <limits_closure.rst>`_
+   * - trial: the same, ratio margin of 10
+     - b54f168
+     - final stage
+     - -0.133 (final stage; clock nets without parasitics)
+     - -0.190 (final stage)
+     - -0.014 (final stage)
+     - n/a
+     - 0 markers, 0 antenna nets
+     - not read
+     - `slew and antenna closure <limits_closure.rst>`_
+   * - trial: smallest sizes and repair margins
+     - f423d7c
+     - final stage
+     - 0.000 (worst +0.011, final stage; clock nets without parasitics)
+     - 0.000
+     - +0.007 (final stage)
+     - n/a
+     - 0 markers, 0 antenna nets
+     - not read
+     - `slew and antenna closure <limits_closure.rst>`_
+   * - trial: global-route repair to 80% of the limits, on the clock-tree database of the release run of 872e931
+     - b54f168
+     - ECO
+     - -0.209 (global route); -0.382 (extracted, before the ECO)
+     - -0.710 (global route)
+     - +0.050 (global route)
+     - 0
+     - 0 markers, 0 antenna nets after the ECO
+     - not read
+     - `slew and antenna closure <limits_closure.rst>`_
+   * - release run of b54f168, stopped by hand in the clock-tree repair
+     - b54f168
+     - clock trees
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - not read
+     - `release runs <release_runs.rst>`_
+   * - release run of f423d7c, one ``make signoff`` in one go
+     - f423d7c
+     - final stage, views and sign-off
+     - 0.000 (worst +0.130, sign-off)
+     - 0.000
+     - +0.033 (sign-off)
+     - 0 (global route)
+     - 0 markers, 1 antenna net
+     - 539,860 (sign-off)
+     - `release runs <release_runs.rst>`_

@@ -228,3 +228,150 @@ A whole ``signoff`` run with ``--record`` on the same database, with those rows,
 ``runs/signoff.csv``. ``signoff run signoff/rvc_slice.toml --release`` on it gave
 ``SIGNOFF FAIL rvc_slice (not signed off): 28 passed; failed: antenna, electrical``.
 
+
+Commit b54f168
+--------------
+
+This run carried the ECO's driver sizing and two diode rounds, and global-route repair to 80%
+of the slew and capacitance limits. It was stopped by hand during the clock-tree repair, 12
+minutes in, when a trial of the same ECO on the routed database of 872e931 missed setup and
+hold at sign-off (run record *Slew and antenna closure*). Commit f423d7c added the repair
+margins and the smallest sufficient sizes.
+
+Commit f423d7c
+--------------
+
+The first ``make signoff`` in one go, from a clean clone with an empty HOME: 1 h 58 min of wall
+time (04:43 to 06:41 UTC), exit status 2 because its checks failed. Stage times at the pinned
+thread counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - figures
+   * - synthesis
+     - 56
+     - 48,772 cells
+   * - floorplan, macros, pins, grid, scan flops
+     - 15
+     -
+   * - global placement, scan stitching
+     - 348
+     -
+   * - SRAM pin buffers, repair, detailed placement
+     - 96
+     - 51,630 placed cells, 47.4% of the L
+   * - clock trees (with their global route)
+     - 147
+     - 273 balancing stages at 194 inputs
+   * - repair against the trees
+     - 109
+     - setup +0.219 ns, hold +0.087 ns, 843 hold buffers
+   * - global route with repair and diodes
+     - 370
+     - overflow 0, setup -0.179 ns, hold +0.037 ns, 2,146 diodes, 48.8% of the L
+   * - detailed route, one diode round
+     - 2,084
+     - 23 min routing and 10 min for the diode round, 0 markers, 152 antenna nets after the
+       route and 6 after the diodes
+   * - ECO
+     - 1,632
+     - 0 pins over limits before and after, setup +0.421 ns and hold -0.064 ns before repair,
+       24 nets changed, two diode rounds (6 -> 1 -> 1 antenna nets), 0 markers
+   * - final stage, GDS, views and their read-back
+     - 449
+     - 64,679 cells, 49.9% of the L
+   * - whole ``signoff`` run
+     - 1,423
+     -
+   * - floorplan, scan shift, four-state, chip scroll, correlation, clock report
+     - 355
+     -
+
+The sign-off ended::
+
+    FAIL  antenna      0 of 1 items passed, 147 s
+            fail nets: 1 nets break an antenna rule: net9678 on met1 at
+            u_regs/u_core/gen_entry[11].u_gate/u_gate_split_2/SCE (ratio 403.97, at most 400.00)
+    PASS  electrical   19 of 19 items passed, 314 s
+    PASS  slack        48 of 48 items passed, 316 s
+    FAIL  record       16 of 17 items passed, 0 s
+            fail excepted_endpoints: 10451, recorded as 10449 (within 0.02)
+    SIGNOFF FAIL rvc_slice (not signed off): 27 passed; failed: antenna, record
+
+and the project's checks with ``5 passed, 3 failed`` (signoff, correlation, clock report).
+
+The antenna net is the scan enable's branch to the register groups' clock gates. A 54 um met1
+wire runs up to the gate's ``SCE`` input, and both diode rounds put their diodes (three in all)
+about 21 um east of the gate, so they join the net on another layer and do not protect the
+gate's met1 island. Routing that net again from its guides on a copy of
+the ECO's database gave the same wire and the same ratio. The record check compared with
+``runs/signoff.csv`` from the release run of 872e931. This run has two more excepted endpoints
+(10,451), which is outside the recorded tolerance, so ``signoff run --record`` was run on this
+database afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run of 872e931
+     - release run of f423d7c
+   * - setup worst slack, sign-off (ns)
+     - +0.107
+     - +0.130
+   * - hold worst slack, sign-off (ns)
+     - +0.029
+     - +0.033
+   * - slew misses at ss_100C_1v60, sign-off
+     - 25 (worst 1.60 ns)
+     - 0
+   * - antenna nets, sign-off
+     - 1 (406.00)
+     - 1 (403.97)
+   * - core_clk skew, slow / typical / fast (ps)
+     - 1,109 / not read / not read
+     - 1,058 / 798 / 579
+   * - core_clk port registers off their mean, slow, sign-off (ps)
+     - 405
+     - 468
+   * - global-route estimate of wire delay against extracted
+     - -9.3%
+     - -13.8%
+   * - placement estimate of wire delay against extracted
+     - -14.1%
+     - -20.0%
+   * - global-route WNS against extracted (ns)
+     - 0.218
+     - 0.600
+   * - IR drop, VDD / VSS
+     - 0.22% / 0.21%
+     - 0.22% / 0.21%
+   * - power (estimate)
+     - 136.3 mW
+     - 136.2 mW
+   * - stage time through the checks
+     - not one run
+     - 1 h 58 min
+
+The floorplan, scan shift (eight chains), four-state on RTL and netlist and chip scroll checks
+passed. The correlation check failed on three of its four targets::
+
+    FAIL  global-route estimate 0.2767 ns a path against 0.3209 extracted: -13.8% (limit 10%)
+    FAIL  placement estimate 0.2567 ns a path against 0.3209 extracted: -20.0% (limit 10%)
+    FAIL  global-route WNS -0.179 ns (u_bank_4/u_sram/u_macro/din0[12]) against extracted
+          0.422 ns: -0.600 ns (limit 0.3 ns)
+    PASS  0 endpoints met the 3.7 ns CTS margin and miss setup after extraction
+
+The WNS gap comes from one global-route detour. The guides of ``u_bank_4``'s ``dout0[14]`` run
+about 200 um west along the macro's top edge and back, repair at global route put eight
+buffers along them, and the detailed route takes a short path. The wire-delay estimates read
+further below extraction than in the run of 872e931, over a different set of 500 worst paths
+(0.321 ns of extracted wire delay a path against 0.301). The layer RC was not fitted again.
+The clock report failed at the slow corner on the skew budget (1,058 ps against 800), and run
+by hand at the other two corners it gave 798 ps against 600 at typical and 579 ps against 350
+at fast. Every register and SRAM clock pin was within 150 ps at each corner.
+
+The pending rows were then rewritten to what this run leaves open, and a whole ``signoff`` run
+with ``--record`` on the same database wrote ``runs/signoff.csv``.

@@ -373,5 +373,9 @@ The clock report failed at the slow corner on the skew budget (1,058 ps against 
 by hand at the other two corners it gave 798 ps against 600 at typical and 579 ps against 350
 at fast. Every register and SRAM clock pin was within 150 ps at each corner.
 
-The pending rows were then rewritten to what this run leaves open, and a whole ``signoff`` run
-with ``--record`` on the same database wrote ``runs/signoff.csv``.
+The pending rows were then rewritten to what this run leaves open. A whole ``signoff`` run with
+``--record`` on the same database ended with ``SIGNOFF OPEN rvc_slice (not signed off): 28
+passed; open: antenna`` and wrote ``runs/signoff.csv``. A ``--release`` run started beside it
+read the old record and failed on it as well. Run again after the record was written,
+``signoff run signoff/rvc_slice.toml --release`` on the same database ended with
+``SIGNOFF FAIL rvc_slice (not signed off): 29 passed; failed: antenna``.

@@ -1150,7 +1150,7 @@ to the next, have a clock-to-output delay of about 0.17 ns, so we hold the skew 
 SRAM clock pin within 150 ps of slew at every corner, which ``make clock-report`` checks.
 
 On the final database of the release run of commit f423d7c the trees have these figures
-(``make clock-report``; typical and fast were run by hand on the same database, since the report
+(``make clock-report``; typical and fast were run separately on the same database, since the report
 stops at the first corner that fails). The skew of ``core_clk`` is over its budget at every
 corner.
 

@@ -310,7 +310,7 @@ typical-only model and are estimates.
      - 0 markers, 0 antenna nets after the ECO
      - not read
      - `slew and antenna closure <limits_closure.rst>`_
-   * - release run of b54f168, stopped by hand in the clock-tree repair
+   * - release run of b54f168, stopped in the clock-tree repair
      - b54f168
      - clock trees
      - not read

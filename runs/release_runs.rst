@@ -233,7 +233,7 @@ Commit b54f168
 --------------
 
 This run carried the ECO's driver sizing and two diode rounds, and global-route repair to 80%
-of the slew and capacitance limits. It was stopped by hand during the clock-tree repair, 12
+of the slew and capacitance limits. It was stopped during the clock-tree repair, 12
 minutes in, when a trial of the same ECO on the routed database of 872e931 missed setup and
 hold at sign-off (run record *Slew and antenna closure*). Commit f423d7c added the repair
 margins and the smallest sufficient sizes.
@@ -370,7 +370,7 @@ buffers along them, and the detailed route takes a short path. The wire-delay es
 further below extraction than in the run of 872e931, over a different set of 500 worst paths
 (0.321 ns of extracted wire delay a path against 0.301). The layer RC was not fitted again.
 The clock report failed at the slow corner on the skew budget (1,058 ps against 800), and run
-by hand at the other two corners it gave 798 ps against 600 at typical and 579 ps against 350
+separately at the other two corners it gave 798 ps against 600 at typical and 579 ps against 350
 at fast. Every register and SRAM clock pin was within 150 ps at each corner.
 
 The pending rows were then rewritten to what this run leaves open. A whole ``signoff`` run with

@@ -24,7 +24,7 @@ the clock-tree skew budget. Each miss stands in `signoff/pending` with its figur
 Figures are from the release run of commit f423d7c unless a row names another run. Sign-off
 figures come from its whole `signoff` run, the correlation and clock figures from
 `checks/release.sh` on the same final database (the clock report at typical and fast was run
-by hand on it, since the report stops at the first corner that fails). Figures on paths
+separately on it, since the report stops at the first corner that fails). Figures on paths
 through the SRAMs rest on their typical-only model and are estimates.
 
 | target | specification | measured | run |

@@ -330,3 +330,23 @@ typical-only model and are estimates.
      - 0 markers, 1 antenna net
      - 539,860 (sign-off)
      - `release runs <release_runs.rst>`_
+   * - trial: net9678 routed again from its guides, on a copy of the ECO database of the release run of f423d7c
+     - f423d7c (database)
+     - detailed route of one net
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 0 markers, 1 antenna net (the same, 403.97)
+     - not read
+     - `slew and antenna closure <limits_closure.rst>`_
+   * - trial: ``repair_antennas -jumper_only`` on the same copy
+     - f423d7c (database)
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 1 antenna net (the same, unchanged)
+     - not read
+     - `slew and antenna closure <limits_closure.rst>`_

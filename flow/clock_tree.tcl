@@ -445,8 +445,20 @@ foreach clock {core_clk hclk} {
         }
     }
 
-    # Registers on the clock itself: leaves, then branch buffers over them
-    set free_leaves [add_leaves $clock $sinks]
+    # Registers on the clock itself: leaves, then branch buffers over them.
+    # Each SRAM clock pin gets a leaf of its own beside it. The pin lies on the
+    # macro's edge, and a leaf shared with the registers nearby reached it
+    # over a long run at 159 ps at ss_100C_1v60 (release run of 813f7ad).
+    set register_sinks {}
+    set free_leaves {}
+    foreach point $sinks {
+        if {[[[[lindex $point 0] getInst] getMaster] getName] eq $sram_master} {
+            lappend free_leaves {*}[add_leaves $clock [list $point]]
+        } else {
+            lappend register_sinks $point
+        }
+    }
+    lappend free_leaves {*}[add_leaves $clock $register_sinks]
     set branch_count 0
     foreach group [groups $free_leaves $branch_load] {
         set buffer [add_buffer $branch_cell "${clock}_branch_[incr buffer_count]" {*}[centre $group]]

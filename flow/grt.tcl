@@ -16,6 +16,25 @@ route_layer_adjustments
 # all of met4, as the later stages' incremental routes do.
 set_global_routing_layer_adjustment met4 0.0
 
+# The nets at the SRAM pins run a few microns to the buffer or gate beside
+# each pin. Along a macro edge the router gives the pin row little vertical
+# room. On a clock-tree database with the SRAM clock pins on leaves of their
+# own, the first route took 13 of these nets more than 40 um out of their way,
+# up to 330 um along the edge and back, and repair buffered those routes into
+# chains, which the detailed route does not need.
+# So repair leaves these nets alone at this stage, and the ECO repairs them on
+# their extracted wires.
+proc hold_sram_nets {hold} {
+    foreach inst [sram_instances] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                $net setDoNotTouch $hold
+            }
+        }
+    }
+}
+
 # Global routing, keeping the overflow from the last congestion report that
 # the router printed
 set overflow -1
@@ -48,14 +67,19 @@ report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew ca
 # some nets further round the macros. Repaired to the limits, the release run
 # of 872e931 reached sign-off with 25 pins over 1.5 ns, at up to 1.60 ns.
 unset_case_analysis [get_ports {scan_en test_mode}]
+hold_sram_nets 1
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 route_counted -end_incremental -allow_congestion -verbose -congestion_report_file $out/reports/grt_congestion_design.rpt
 
+# Setup is repaired to the stage's margin of 0.75 ns (specification, Stage
+# margins). At 0.05 ns the release run of 813f7ad left u_spoke_a's count
+# path at +0.07 ns here on a nand2_2 that drives a 750 um net, and the
+# estimate's larger local wires made it 0.84 ns slower than extraction.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.75 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 route_counted -end_incremental -allow_congestion -verbose -congestion_report_file $out/reports/grt_congestion_timing.rpt
@@ -70,16 +94,31 @@ global_connect
 # took its slew to 3 ns, so slew and capacitance are repaired after them.
 # Setup and hold were repaired before, and with them here the legalizer
 # moved enough cells to overflow the route in 4 places.
+hold_sram_nets 0
 check_antennas -report_file $out/reports/grt_antennas_before.txt
 set cells_before_diodes [llength [[block] getInsts]]
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 20
 set diodes [expr {[llength [[block] getInsts]] - $cells_before_diodes}]
 global_connect
+hold_sram_nets 1
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 route_counted -end_incremental -allow_congestion -verbose -congestion_report_file $out/reports/grt_congestion_diodes.rpt
+read_constraints
+global_connect
+
+# Setup once more on the final global route. In a trial on the clock-tree
+# database of 813f7ad, the first repair left no endpoint below the margin, and
+# after the diodes and their repair u_bank_1's din0 paths read +0.21 ns.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.75 -repair_tns 100
+detailed_placement
+route_counted -end_incremental -allow_congestion -verbose -congestion_report_file $out/reports/grt_congestion_setup.rpt
+hold_sram_nets 0
 read_constraints
 global_connect
 check_placement -verbose

@@ -1109,7 +1109,7 @@ that every register and SRAM clock pin sees the same number of cells from its po
      - Load
    * - leaf
      - ``clkbuf_8`` or ``clkbuf_16``
-     - register and SRAM clock pins, at most 0.055 pF estimated (0.025 pF for a ``clkbuf_8``)
+     - register clock pins, at most 0.055 pF estimated (0.025 pF for a ``clkbuf_8``), or one SRAM clock pin
    * - gate or branch
      - ``sdlclkp_4``, or ``clkbuf_4`` for registers without a gate
      - leaf buffers, at most 0.05 pF estimated
@@ -1131,7 +1131,11 @@ that is longer than the estimate. A clock gate is placed among its leaf buffers,
 whose leaves need more than one net is copied once for each group, with the same enable and
 test enable, so that no gate output runs across the block. The gates are ``sdlclkp_4`` and the
 branch buffers ``clkbuf_4``, whose delays at 0.05 pF are close, so gated and free registers
-arrive together. The SRAM clock pins are leaf sinks like the registers next to them.
+arrive together. Each SRAM clock pin gets a leaf buffer of its own, placed at the free point
+nearest the pin. The pins lie on the macro edges, away from most of the registers around them,
+and a leaf shared with those registers reached ``u_bank_0``'s ``clk0`` over a long run at
+159.1 ps (release run of commit 813f7ad). A lone pin's leaf is a ``clkbuf_8``, about 15 to
+20 um from the pin.
 
 Above the gates and branch buffers the tree is built in regions that no macro row divides:
 each arm's port-0 channel, its strip on the side of the port, and the rest of the core. Within
@@ -1284,7 +1288,12 @@ margin of 20%, is known before the detailed route. The detailed route then runs 
 threads, and a diode round follows only where antennas remain. Repair at global route takes
 slew and capacitance to 80% of their limits, because the global-route estimate of wire delay
 reads about 10% below extraction and the detailed router takes some nets further round the
-macros. The ECO then repairs against the extracted parasitics. A driver whose net is still over
+macros. Setup at global route is repaired to that stage's margin of 0.75 ns (section Stage
+margins), before the diodes and again after them. The nets at the SRAM pins, a few microns
+long by placement, are kept from repair at global route. The router gives the pin row along a
+macro edge little vertical room and takes a few of these nets hundreds of microns along the
+edge and back, which the detailed route does not follow, and repair had buffered those
+detours into chains. The ECO then repairs against the extracted parasitics. A driver whose net is still over
 a slew or capacitance limit gets the smallest larger size that leaves the net within 1.2 ns.
 Setup is repaired to a margin of 0.1 ns and hold to 0.03 ns, because the nets that the ECO
 edits are timed on an estimate until they are routed again. One diode round follows its route.
@@ -1347,7 +1356,10 @@ any endpoint from the stage's own timing to the extracted timing of the routed b
 up to 50 ps (``checks/correlation_margin.py --propose`` on the final database of the release
 run of commit 33f34f6, with that run's layer RC, the set fitted over all nets). An endpoint
 whose slack at a stage is below that stage's margin is one to watch, and the correlation target
-asks that no endpoint with more slack than the CTS margin misses setup after extraction.
+asks that no endpoint with more slack than the CTS margin misses setup after extraction. The
+global-route stage repairs setup to its own margin, so that the few endpoints below it, whose
+weak drivers make their delay follow the estimate's capacitance closely, are made robust
+before the detailed route.
 
 .. list-table::
    :header-rows: 1

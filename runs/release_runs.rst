@@ -765,3 +765,66 @@ the spoke A write-buffer count, is 0.84 ns slower there than extracted. Whether 
 met2 resistance scaled by 1.241 or the path's route makes that difference was not read. The placement estimate overshoots further as the paths get
 shorter (+39.6%). The SRAM clock pin over 150 ps comes from 7fa47b1's tree, which the new layer
 RC changed through placement. None of these was traced further in this run.
+
+The global-route miss, read afterwards
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst global-route endpoint is an input path, ``spk_a_valid`` into the spoke A count. The
+correlation session reads it at -0.120 ns and the flow's own report of the stage at +0.065 ns
+(the 0.19 ns between the two sessions, one on the router's routes and one on the guides read
+back from the database, was not traced). Against extraction the 0.84 ns splits into 0.22 ns
+of clock latency at the register that the input delay counts from, less 0.09 ns at the capture
+register, and 0.69 ns of data path (4.87 against 4.18 ns). The data path is cell delay, and the
+cells see more load at global route: ``u_spoke_a/_1147_``, a ``nand2_2``, drives 0.142 pF
+against 0.120 pF extracted with 1.18 ns of slew, and the short nets after it carry two to six
+times their extracted wire capacitance (``u_spoke_a/_0619_``: 0.0040 against 0.0006 pF).
+
+Over all 55,819 routed nets of the run the global-route wire capacitance of a net, against
+extraction, is 1.74 for nets under 15 um, 1.86 from 15 to 30 um, 1.24 from 30 to 60 um, 1.06
+from 60 to 150 um and 1.00 above 500 um. The router counts each pin's wire to the centre of its
+gcell on met1, and a per-layer figure cannot follow both ends. Three layer sets were timed on
+the same global route: met1 capacitance at 1.0e-4 pF/um read +0.310 ns at the count, a fit
+weighted by the square root of each net's capacitance +0.343 ns, and met1 fitted on the 22,355
+nets routed on met1 alone (1.12e-4) with the other layers fitted after it +0.114 ns, all
+against +0.717 ns extracted. None closes the gap, and none was taken.
+
+The next endpoints at global route are ``u_bank_1``'s ``din0[24]`` to ``din0[27]``, at +0.25 ns
+against +0.89 ns extracted. The SRAM's ``dout0[26]`` drives 0.086 pF at global route and
+0.011 pF extracted: its buffer is 8 um above the pin, but the guide runs 220 um east along the
+pin row to the macro's end, climbs, and comes back, and repair at global route had buffered
+that detour into four buffers. On the first global route of a tree with the SRAM clock pins on
+leaves of their own, 13 SRAM pin nets ran more than 40 um out of their way, up to 330 um, on
+``u_bank_0``, ``u_bank_1``, ``u_bank_3`` and ``u_bank_7``. Shifting the gcell grid's origin by 2
+and 4 um (``global_route -grid_origin``) gave the same routes.
+
+The global-route stage was then tried on that tree's clock-tree database (813f7ad's placement,
+flow of commit f96706b) in three forms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route stage
+     - stage's worst slack (ns)
+     - correlation session (ns)
+   * - setup repaired to 0.05 ns (flow of 813f7ad), on 813f7ad's own tree
+     - +0.065
+     - -0.120 (``u_spoke_a/held_count[4]``)
+   * - setup repaired to the stage margin of 0.75 ns, on 813f7ad's own tree
+     - +0.214
+     - +0.214 (``u_bank_1`` ``din0[25]``)
+   * - the same, on the new tree
+     - -1.626
+     - -1.626 (``u_bank_1`` ``din0[16]``, chains)
+   * - the margin, again after the diodes, and the SRAM pin nets kept from repair
+     - +0.770
+     - +0.698 (``u_spoke_b/before_count[4]``)
+
+At the margin the first repair resized three cells on the spoke count paths (from +0.106 to
++0.920 ns in its own estimate). With the SRAM pin nets kept from repair no chain forms, and
+the SRAM paths leave the top of the list. Commits f96706b (the tree) and 9c7562b (global
+route) carry the last form.
+
+The worst-path fit run again on this run's final database (``flow/fit_worst_paths.py`` with the
+set fitted over all nets) asks 1.151 for met1 and met2 at global route (-9.6% unscaled). The
+placement estimate reads -1.1% unscaled and +22.0% at a factor of 1.25: a layout placed with
+1.443 asks about 1.0, while that of 3b93d00, placed with 1.0, asked 1.443.

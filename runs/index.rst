@@ -560,3 +560,43 @@ typical-only model and are estimates.
      - n/a
      - not read
      - `release runs <release_runs.rst>`_
+   * - trial: global-route stage with setup repaired to the 0.75 ns stage margin, from the clock-tree database of 813f7ad
+     - flow of 813f7ad with the trial margin
+     - global route
+     - +0.214
+     - 0.000
+     - +0.090
+     - 0
+     - n/a
+     - 530,745
+     - `release runs <release_runs.rst>`_
+   * - trial: the tree stage with each SRAM clock pin on a leaf of its own, its repair, and global route at the margin, from the placed database of 813f7ad
+     - flow of f96706b with the trial margin
+     - global route
+     - -1.626 (+0.909 at the tree stage)
+     - -6.581
+     - +0.094
+     - 0
+     - n/a
+     - 529,659
+     - `release runs <release_runs.rst>`_
+   * - trial: global-route stage of 9c7562b (margin before and after the diodes, SRAM pin nets kept from repair) on the clock-tree database of the row above
+     - 9c7562b
+     - global route
+     - +0.770
+     - 0.000
+     - +0.092
+     - 0
+     - n/a
+     - 529,244
+     - `release runs <release_runs.rst>`_
+   * - trial: first global route on the same clock-tree database with the gcell grid's origin at 0, 2 and 4 um
+     - flow of 9c7562b, first route only
+     - global route (first route)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - n/a
+     - not read
+     - `release runs <release_runs.rst>`_

@@ -105,7 +105,7 @@ if arguments.wire_factor:
 else:
     verdicts.record(abs(wire_final / extracted - 1.0) <= 0.01, f"placement estimate calibrated to {100 * (wire_final / extracted - 1):+.1f}%")
 
-# The layer RC is written only once both items have passed
+# The layer RC is written only once every item has passed
 if verdicts.failed:
     verdicts.finish()
 arguments.output.write_text(f"{first}\n{header}{rest}")

@@ -16,19 +16,23 @@ route_layer_adjustments
 # all of met4, as the later stages' incremental routes do.
 set_global_routing_layer_adjustment met4 0.0
 
-# The nets at the SRAM pins run a few microns to the buffer or gate beside
-# each pin. Along a macro edge the router gives the pin row little vertical
-# room. On a clock-tree database with the SRAM clock pins on leaves of their
-# own, the first route took 13 of these nets more than 40 um out of their way,
-# up to 330 um along the edge and back, and repair buffered those routes into
-# chains, which the detailed route does not need.
-# So repair leaves these nets alone at this stage, and the ECO repairs them on
-# their extracted wires.
+# Every SRAM input pin and dout0 pin has a buffer beside it from placement,
+# a few microns away. Along a macro edge the router gives the pin row little
+# vertical room. On a clock-tree database with the SRAM clock pins on leaves
+# of their own, the first route took 13 SRAM pin nets more than 40 um out of
+# their way, up to 330 um along the edge and back, and repair buffered those
+# routes into chains, which the detailed route does not need. So repair leaves
+# the nets to those buffers alone at this stage. The dout1 pins drive the
+# display logic directly and stay in repair, since the macro cannot be sized
+# and a dout1 net over its capacitance limit needs a buffer here.
 proc hold_sram_nets {hold} {
     foreach inst [sram_instances] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[$iterm isInputSignal] || [string match {dout0*} [[$iterm getMTerm] getName]]} {
                 $net setDoNotTouch $hold
             }
         }

@@ -828,3 +828,92 @@ The worst-path fit run again on this run's final database (``flow/fit_worst_path
 set fitted over all nets) asks 1.151 for met1 and met2 at global route (-9.6% unscaled). The
 placement estimate reads -1.1% unscaled and +22.0% at a factor of 1.25: a layout placed with
 1.443 asks about 1.0, while that of 3b93d00, placed with 1.0, asked 1.443.
+
+Commit a19a80f
+--------------
+
+The flow with each SRAM clock pin on a leaf of its own and the global route repaired to its
+stage margin with the SRAM pin nets kept from repair, on the layer RC of 813f7ad. One
+``make signoff`` in one go from a clean clone with an empty HOME: 1 h 44 min of wall time
+(20:54 to 22:38 UTC), exit status 2. Its ``3_place.odb`` is byte-identical to that of
+813f7ad, and its ``4_1_tree.odb``, ``4_cts.odb`` and ``5_1_grt.odb`` to those of the trials
+above, so every stage repeated exactly from one run to the next. Stage times: global placement
+356 s, tree 117 s, its repair 85 s, global route 334 s, detailed route 2,061 s (25 min of
+routing and a 7 min diode round, 140 antenna nets after the first route and 8 after the
+round, 0 markers), ECO 1,110 s (14 nets with new diodes, 4 diodes beside gates, 0 pins over
+limits, 0 antenna nets, 0 markers).
+
+The sign-off ended ``SIGNOFF PASS rvc_slice: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults``, the record included (10,463 excepted endpoints, setup within the
+2% of the period of the recorded figure). Setup +0.787 ns and hold +0.043 ns, 134.1 mW and
+0.22% (3.98 mV) of IR drop (estimates), 0 DRC violations.
+
+The project's checks ended ``7 passed, 1 failed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, limit
+     - this run
+   * - global-route estimate of wire delay, 10%
+     - +10.4% (0.3709 against 0.3359 ns a path, miss)
+   * - placement estimate of wire delay, 10%
+     - +110.8% (0.7079 ns a path, miss)
+   * - global-route WNS against extracted, 0.3 ns
+     - +0.698 (``u_spoke_b/before_count[4]``) against +0.787 ns (``u_regs/u_core/gen_entry[33].entry[13]``), 0.088 ns apart
+   * - endpoints that meet the CTS margin and miss after extraction
+     - 0
+   * - core_clk skew, slow / typical / fast (ps)
+     - 775 / 411 / 245
+   * - register and SRAM clock pins over 150 ps
+     - 0 of 7,777 at every corner
+
+The global-route WNS is met, and the clock pins are within their limit. The 500 worst paths
+are now the register file's write cone, from the held AHB address through the palette decode.
+Their long nets run on met3 and met4, whose resistance per micron is a sixth of met2's, while
+the placement estimate gives every signal net the one figure, 44% above the fit over all nets.
+On ``gen_entry[33].entry[13]`` the net from ``wire10676`` reads 0.360 ns of wire delay at
+placement against 0.048 ns extracted and 0.072 ns at global route. The fit on this run's final
+database (``flow/fit_worst_paths.py --wire-factor 1.4434``, so that placement stays as it is)
+asks 1.063 for met1 and met2 at global route (-3.7% unscaled), and the placement estimate reads
++50.3% unscaled. Commit 46c4925 takes the global-route factor.
+
+Trial commit 9dff705
+--------------------
+
+A trial of the placement factor, on a branch beside the main line: the flow of a19a80f with
+the layer RC calibrated on the release run of 813f7ad, met1 and met2 at 1.151 and the signal
+wire resistance held at 1.25, between the 1.443 that 3b93d00's layout asked for and the 1.0
+that 813f7ad's asked for. It ran ``make signoff`` in a clone whose build began as a copy of
+813f7ad's, 2 h 1 min (20:52 to 22:53 UTC); every stage from the floorplan on ran again, since
+the layer RC is an input of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, limit
+     - this run
+   * - global-route estimate of wire delay, 10%
+     - -6.1% (0.2616 against 0.2787 ns a path)
+   * - placement estimate of wire delay, 10%
+     - +12.7% (0.3140 ns a path, miss)
+   * - global-route WNS against extracted, 0.3 ns
+     - +0.857 (``u_spoke_a/held_count[4]``) against +1.120 ns, 0.263 ns apart
+   * - endpoints that meet the CTS margin and miss after extraction
+     - 0
+   * - core_clk skew, slow (ps)
+     - 787
+   * - register and SRAM clock pins over 150 ps
+     - 0
+   * - sign-off
+     - ``SIGNOFF FAIL``: electrical (``u_bank_7``'s ``dout1[29]`` at 28.52 fF against 27.56 fF)
+       and record (10,425 excepted endpoints from 545 clock-gate copies, setup +1.110 ns)
+
+The placement estimate came to within 2.7 points of its limit, but the factor still moved
+the layout it was fitted for: the factor that this layout asks for is about 1.11. The
+capacitance miss is a dout1 net that drives the display logic directly. With every SRAM pin
+net kept from repair at global route, no stage could buffer it, since the ECO only sizes
+drivers and the macro cannot be sized. Commit f9a18cf keeps only the nets to the buffers that
+placement puts beside the input and ``dout0`` pins. On a19a80f's clock-tree database the
+global-route stage then ends at +0.769 ns (+0.695 ns in the correlation session), and the
+long detours that are left are on held ``dout0`` nets.

@@ -870,10 +870,11 @@ The project's checks ended ``7 passed, 1 failed``:
 
 The global-route WNS is met, and the clock pins are within their limit. The 500 worst paths
 are now the register file's write cone, from the held AHB address through the palette decode.
-Their long nets run on met3 and met4, whose resistance per micron is a sixth of met2's, while
-the placement estimate gives every signal net the one figure, 44% above the fit over all nets.
-On ``gen_entry[33].entry[13]`` the net from ``wire10676`` reads 0.360 ns of wire delay at
-placement against 0.048 ns extracted and 0.072 ns at global route. The fit on this run's final
+Their long nets run on met3 and met4, whose resistance per micron is a fifth to a seventh of
+met2's, while the placement estimate gives every signal net the one figure, 44% above the fit
+over all nets. On ``gen_entry[33].entry[13]`` the net from ``wire10676`` (1,300 of its 1,358 um
+on met3 and met4) reads 0.360 ns of wire delay at placement against 0.048 ns extracted and
+0.072 ns at global route. The fit on this run's final
 database (``flow/fit_worst_paths.py --wire-factor 1.4434``, so that placement stays as it is)
 asks 1.063 for met1 and met2 at global route (-3.7% unscaled), and the placement estimate reads
 +50.3% unscaled. Commit 46c4925 takes the global-route factor.

@@ -600,3 +600,43 @@ typical-only model and are estimates.
      - n/a
      - not read
      - `release runs <release_runs.rst>`_
+   * - release run: one ``make signoff`` in one go, clean clone, 1 h 44 min
+     - a19a80f
+     - sign-off
+     - +0.787 (sign-off)
+     - 0.000
+     - +0.043 (sign-off)
+     - 0
+     - DRC clean, 0 markers, 0 antenna nets
+     - 530,593 (sign-off)
+     - `release runs <release_runs.rst>`_
+   * - trial: ``make signoff`` with the placement factor held at 1.25, in a clone whose build began as a copy of 813f7ad's
+     - 9dff705 (trial branch)
+     - sign-off
+     - +1.110 (sign-off)
+     - 0.000
+     - +0.053 (sign-off)
+     - 0
+     - DRC clean, one SRAM pin over its capacitance limit
+     - 533,057 (sign-off)
+     - `release runs <release_runs.rst>`_
+   * - trial: global-route stage with only the nets to the SRAM pin buffers kept from repair, on the clock-tree database of a19a80f
+     - f9a18cf
+     - global route
+     - +0.769
+     - 0.000
+     - +0.094
+     - 0
+     - n/a
+     - not read
+     - `release runs <release_runs.rst>`_
+   * - release run, stopped after the clock trees for the next commit
+     - 46c4925
+     - clock tree (4_cts), 3_place identical to a19a80f's
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - not read
+     - `release runs <release_runs.rst>`_

@@ -1289,11 +1289,14 @@ threads, and a diode round follows only where antennas remain. Repair at global 
 slew and capacitance to 80% of their limits, because the global-route estimate of wire delay
 reads about 10% below extraction and the detailed router takes some nets further round the
 macros. Setup at global route is repaired to that stage's margin of 0.75 ns (section Stage
-margins), before the diodes and again after them. The nets at the SRAM pins, a few microns
-long by placement, are kept from repair at global route. The router gives the pin row along a
+margins), before the diodes and again after them. The nets from the SRAM input and ``dout0``
+pins to the buffers beside them, a few microns long by placement, are kept from repair at
+global route. The router gives the pin row along a
 macro edge little vertical room and takes a few of these nets hundreds of microns along the
 edge and back, which the detailed route does not follow, and repair had buffered those
-detours into chains. The ECO then repairs against the extracted parasitics. A driver whose net is still over
+detours into chains. The ``dout1`` nets drive the display logic directly and stay in repair,
+because the macro cannot be sized and a ``dout1`` net over its 27.56 fF limit needs a buffer
+there. The ECO then repairs against the extracted parasitics. A driver whose net is still over
 a slew or capacitance limit gets the smallest larger size that leaves the net within 1.2 ns.
 Setup is repaired to a margin of 0.1 ns and hold to 0.03 ns, because the nets that the ECO
 edits are timed on an estimate until they are routed again. One diode round follows its route.
@@ -1307,9 +1310,11 @@ on this block's first routed database (section Stage margins). Its slow-corner r
 then calibrated on the 500 worst setup paths of a release run (``flow/fit_worst_paths.py``),
 because those paths cross the radar A arm in long met2 runs and reach their pins through more
 cuts than the estimates count, while their capacitance agrees with extraction. The global-route
-estimate takes met1 and met2 resistance 24% up and the placement estimate signal wire
-resistance 44% up. Clock nets run on met3 and met4 and keep the fitted figures, and so does the
-fast corner, where more resistance would hide hold misses. The global route keeps all of met4,
+estimate takes met1 and met2 resistance 6.3% up (fitted on the release run of commit a19a80f;
+the runs of 3b93d00 and 813f7ad had asked 24% and 15%), and the placement estimate signal wire
+resistance 44% up (fitted on 3b93d00 and held since, because a new placement factor moves the
+placement that it is fitted on). Clock nets run on met3 and met4 and keep the fitted figures,
+and so does the fast corner, where more resistance would hide hold misses. The global route keeps all of met4,
 because the SRAM pins lie on met4 at the macro edge and their nets climb out of the pin's gcell
 on it. With a tenth of met4 held back, pin nets of ``u_bank_1`` ran up to 250 um along the
 macro edge and back. ``make ci-flow`` runs synthesis

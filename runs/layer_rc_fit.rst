@@ -476,6 +476,45 @@ repair buffer the long crossing nets more, the worst paths get shorter, and the 
 they ask for falls (1.161 on 7fa47b1 against 1.443 on 3b93d00). A factor between the two, where
 the layout that it makes asks for the same factor, has not been run.
 
+Factors asked by later runs
+---------------------------
+
+``flow/fit_worst_paths.py`` was run on the final database of each later run, on the set fitted
+over all nets of the first full pass. With ``--wire-factor`` the placement factor is held and
+only the global-route factor is fitted. The factor in use is the one that the run was built
+with, and the factors asked are what its own 500 worst paths ask for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - factors in use (global route, placement)
+     - global route asked (unscaled reading)
+     - placement asked (unscaled reading)
+   * - release run of 3b93d00
+     - 1.0, 1.0
+     - 1.241 (-15.5%)
+     - 1.443 (-29.2%)
+   * - release run of 813f7ad
+     - 1.241, 1.443
+     - 1.151 (-9.6%)
+     - about 1.0 (-1.1%)
+   * - release run of a19a80f
+     - 1.241, 1.443
+     - 1.063 (-3.7%)
+     - below 0.7 (+50.3%)
+   * - trial run of 9dff705
+     - 1.151, 1.25
+     - not fitted (-6.1% at 1.151)
+     - about 1.11 (+12.7% at 1.25)
+
+The global-route factor has come down as the worst paths moved from the long met2 runs in the
+gap between the radar A macro columns to the register file's decode, whose long nets run on
+met3 and met4. Commit 46c4925 takes 1.063. The placement factor follows the layout it was
+fitted on and the paths that come out worst, and no single figure has held within 10%: the
+placement of 1.443 makes the register-file paths worst on a19a80f, where the one signal figure
+overstates their met3 and met4 runs twofold, and 1.25 came within 2.7 points on its own layout.
+
 Not done
 --------
 

@@ -502,11 +502,11 @@ with, and the factors asked are what its own 500 worst paths ask for.
    * - release run of a19a80f
      - 1.241, 1.443
      - 1.063 (-3.7%)
-     - below 0.7 (+50.3%)
+     - about 0.63 (+50.3%)
    * - trial run of 9dff705
      - 1.151, 1.25
      - not fitted (-6.1% at 1.151)
-     - about 1.11 (+12.7% at 1.25)
+     - about 1.1 (+12.7% at 1.25)
 
 The global-route factor has come down as the worst paths moved from the long met2 runs in the
 gap between the radar A macro columns to the register file's decode, whose long nets run on

@@ -911,7 +911,7 @@ the layer RC is an input of each.
        and record (10,425 excepted endpoints from 545 clock-gate copies, setup +1.110 ns)
 
 The placement estimate came to within 2.7 points of its limit, but the factor still moved
-the layout it was fitted for: the factor that this layout asks for is about 1.11. The
+the layout it was fitted for: the factor that this layout asks for is about 1.1. The
 capacitance miss is a dout1 net that drives the display logic directly. With every SRAM pin
 net kept from repair at global route, no stage could buffer it, since the ECO only sizes
 drivers and the macro cannot be sized. Commit f9a18cf keeps only the nets to the buffers that

@@ -8,9 +8,10 @@ to place, connect, clock, reset, power and test a slice. What is seen at the por
 in *rvc_slice interface*, and the design behind it in *rvc_slice specification*.
 
 The slice is not signed off. The views and figures here come from the release run of commit
-33f34f6, one ``make signoff`` in a clean clone, and a figure from any other run names that run.
+f9a18cf, one ``make signoff`` in a clean clone, and a figure from any other run names that run.
 The whole sign-off of the release run passed, but the project's own correlation check failed on
-the same database, and what is open is listed in section Open limitations.
+the same database on the placement estimate, and what is open is listed in section Open
+limitations.
 
 
 Views
@@ -114,45 +115,45 @@ a loaded net without parasitics. The release run gave these figures (``make view
    * - func
      - slow
      - ``rvc_slice.v``
-     - +0.126
-     - +0.267
+     - +0.980
+     - +0.352
      - 0
    * - func
      - typical
      - ``rvc_slice_power.v``
-     - +2.768
-     - +0.093
+     - +3.374
+     - +0.134
      - 0
    * - func
      - fast
      - ``rvc_slice.v``
-     - +3.814
-     - +0.030
+     - +4.275
+     - +0.047
      - 0
    * - shift
      - slow
      - ``rvc_slice.v``
-     - +0.799
-     - +0.267
+     - +0.980
+     - +0.352
      - 0
    * - shift
      - typical
      - ``rvc_slice_power.v``
-     - +6.925
-     - +0.093
+     - +6.863
+     - +0.134
      - 0
    * - shift
      - fast
      - ``rvc_slice.v``
-     - +9.396
-     - +0.030
+     - +9.263
+     - +0.047
      - 0
 
-The sign-off of the release run found the same slacks: +0.126 ns of setup and +0.030 ns of
-hold. The worst setup path at the slow corner is ``u_bank_1``'s port-0 read-modify-write, from
-``dout0[17]`` through nine wire buffers and the merge logic to ``din0[18]``, an estimate on the
-typical-only SRAM model. In shift mode the worst setup slack at the slow corner is on the
-bridge's crossing paths, whose bound stays at 13.333 ns.
+The sign-off of the release run found the same slacks: +0.980 ns of setup and +0.047 ns of hold. The worst setup endpoint at the slow
+corner is ``u_regs/u_core/read_data[8]``, the register file's read data on its way to the AHB
+bridge, and the next are the palette entries behind the held address decode
+(``u_regs/u_core/gen_entry[32].entry[13]`` and its neighbours, +1.02 ns). In shift mode the
+worst setup slack at the slow corner is the same, +0.980 ns.
 
 The 28 drivers without a load have no net in the parasitics and are only counted. They are
 unused tie outputs, buffers on a tie output that drive nothing, and ``htrans[0]``, which the
@@ -269,8 +270,8 @@ SRAM clock pin sees the same number of cells from its port (*rvc_slice specifica
 Clock trees). A ``clkbuf_16`` at the port drives one trunk of ``clkbuf_16`` repeaters into each
 region that no macro row divides, and each trunk drives levels of ``clkbuf_16`` tree buffers,
 which drive the clock gates (``sdlclkp_4``) and the ``clkbuf_4`` branch buffers of the registers
-without a gate. These drive ``clkbuf_8`` or ``clkbuf_16`` leaf buffers at the register and SRAM
-clock pins. A gate whose registers need more than one leaf net is copied once for each group.
+without a gate. These drive ``clkbuf_8`` or ``clkbuf_16`` leaf buffers at the register clock
+pins, and a ``clkbuf_8`` of its own beside each SRAM clock pin. A gate whose registers need more than one leaf net is copied once for each group.
 The stage then times the tree at the slow corner and puts ``clkbuf_4`` stages in front of the
 earlier inputs of each tree buffer until they match the latest one. In the release run the
 trees have these cells (``build/flow/reports/clock_tree.txt``).
@@ -285,18 +286,18 @@ trees have these cells (``build/flow/reports/clock_tree.txt``).
      - Branch buffers
      - Leaf buffers
    * - ``core_clk``
-     - 411 in 5 regions, 31 trunk buffers
-     - 119 (538)
-     - 166
-     - 1,371
+     - 395 in 5 regions, 32 trunk buffers
+     - 119 (549)
+     - 169
+     - 1,342, 16 of them one for each SRAM clock pin
    * - ``hclk``
-     - 3 in 3 regions, 15 trunk buffers
-     - 2 (6)
+     - 5 in 3 regions, 17 trunk buffers
+     - 2 (8)
      - 1
-     - 16
+     - 17
 
-The balancing added 180 ``clkbuf_4`` stages at 172 inputs of both trees, and a second pass on
-the rerouted tree 66 more at 65 inputs.
+The balancing added 202 ``clkbuf_4`` stages at 195 inputs of both trees, and a second pass on
+the rerouted tree 81 more at 79 inputs.
 
 The port budgets count from the mean clock arrival at the slice's registers on port paths, so the
 chip's registers that exchange data with a slice should be clocked at that mean arrival. The
@@ -318,33 +319,33 @@ no derates and an ideal edge at the port, as the Liberty models see the tree (``
      - least
      - greatest
    * - slow
-     - 5.149
-     - 4.951
-     - 5.529
-     - 2.546
-     - 2.452
-     - 2.739
+     - 5.146
+     - 4.898
+     - 5.431
+     - 3.003
+     - 2.913
+     - 3.129
    * - typical
-     - 2.866
-     - 2.761
-     - 3.061
-     - 1.401
-     - 1.336
-     - 1.516
+     - 2.869
+     - 2.723
+     - 3.023
+     - 1.647
+     - 1.609
+     - 1.718
    * - fast
-     - 1.916
-     - 1.846
-     - 2.043
-     - 0.939
-     - 0.891
-     - 1.007
+     - 1.917
+     - 1.817
+     - 2.015
+     - 1.101
+     - 1.084
+     - 1.140
 
 Sign-off holds the registers on port paths within 0.5 ns of their mean arrival on ``core_clk``
 and within 0.6 ns on ``hclk`` in functional mode, with the 5% derate and the ``buf_2`` driver of
 the constraints. In the release run both clocks stay within these limits at every corner. The
-widest spread is at the slow corner, 0.361 ns on ``core_clk``
-(``u_compositor/u_chart_skid/skid_data[27]``, early) and 0.195 ns on ``hclk``
-(``u_regs/u_slave/held_wdata[9]``, late).
+widest spread is at the slow corner, 0.336 ns on ``core_clk``
+(``u_spoke_b/u_skid/skid_data[25]``, early) and 0.117 ns on ``hclk``
+(``u_regs/u_slave/held_wdata[7]``, late).
 
 
 Resets
@@ -419,7 +420,7 @@ anywhere else. The feed points of the static drop check are generated from the g
 
 Fed at all 180 ``VDD`` and 182 ``VSS`` strap ends, the slice's own static drop in the sign-off
 of the release run was 0.22% on ``VDD`` (3.98 mV, at bank 4) and 0.21% on ``VSS`` (3.75 mV, at
-bank 6), at the workload's 134.2 mW. These are estimates, since the SRAM power rests on 6 mW a
+bank 6), at the workload's 134.1 mW. These are estimates, since the SRAM power rests on 6 mW a
 macro and the SRAM's typical view. The drop limit of 2% a rail is the slice's share. The drop of
 the chip's grid up to the strap ends adds to the slice's own, so the chip's budget for its grid
 is what the chip's total allows less the slice's share.
@@ -486,7 +487,7 @@ Open limitations
 
 The slice is not signed off. The whole sign-off of the release run passed 29 checks, the record
 of figures among them, and ended with ``SIGNOFF PASS`` (``build/signoff/rvc_slice/report.json``).
-The project's own correlation check on the same database failed on the three figures below
+The project's own correlation check on the same database failed on one of its figures
 (``build/release/correlation.log``).
 
 .. list-table::
@@ -497,19 +498,18 @@ The project's own correlation check on the same database failed on the three fig
      - Result
      - Figures
    * - global-route estimate of wire delay
-     - fail
-     - -18.0% of extracted over the 500 worst setup paths (0.3586 against 0.4371 ns a path),
+     - pass
+     - -4.6% of extracted over the 500 worst setup paths (0.3237 against 0.3394 ns a path),
        against 10%
    * - placement estimate of wire delay
      - fail
-     - -31.6% of extracted over the same paths (0.2990 against 0.4371 ns a path), against 10%
+     - +60.5% of extracted over the same paths (0.5449 against 0.3394 ns a path), against 10%
    * - global-route WNS
-     - fail
-     - -0.195 ns against +0.126 ns extracted, 0.321 ns apart against 0.3 ns
+     - pass
+     - +0.695 ns against +0.980 ns extracted, 0.285 ns apart against 0.3 ns
 
-Both WNS figures are on paths into ``u_bank_1``'s SRAM and are estimates. The three misses are
-listed in ``signoff/pending`` with their cause. The clock-tree skew budgets and the CTS margin
-are met.
+The miss is listed in ``signoff/pending`` with its cause. The clock-tree skew budgets, the clock
+pins within 150 ps at every corner and the CTS margin are met.
 
 The design's open limitations are given in *rvc_slice specification*, section Open limitations.
 For integration, these are also open:

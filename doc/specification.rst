@@ -1167,7 +1167,7 @@ to the next, have a clock-to-output delay of about 0.17 ns, so we hold the skew 
 0.5 ns of their mean arrival at every corner, which sign-off checks, and every register and
 SRAM clock pin within 150 ps of slew at every corner, which ``make clock-report`` checks.
 
-On the final database of the release run of commit 33f34f6 the trees have these figures
+On the final database of the release run of commit f9a18cf the trees have these figures
 (``make clock-report``). Every figure is within its budget.
 
 .. list-table::
@@ -1179,28 +1179,28 @@ On the final database of the release run of commit 33f34f6 the trees have these 
      - tt_025C_1v80
      - ff_n40C_1v95
    * - mean insertion delay (ns)
-     - 5.714 / 2.808
-     - 3.218 / 1.561
-     - 1.903 / 0.935
+     - 5.635 / 3.298
+     - 3.175 / 1.830
+     - 1.879 / 1.093
    * - skew over all registers (ps)
-     - 761 / 302 (budget 800)
-     - 477 / 217 (budget 600)
-     - 271 / 110 (budget 350)
+     - 777 / 227 (budget 800)
+     - 408 / 164 (budget 600)
+     - 248 / 53 (budget 350)
    * - port registers off their mean (ps)
-     - 399 / 203
-     - 213 / 140
-     - 121 / 65
+     - 299 / 132
+     - 174 / 112
+     - 94 / 36
    * - clock pins over 150 ps
      - 0 of 7,777
      - 0 of 7,777
      - 0 of 7,777
 
-Sign-off measured at most 83.8 ps of clock-pin slew at the typical corner. On the flow of
-commit 813f7ad, whose layer RC moved the placement and so the tree, ``u_bank_0``'s ``clk0``
-reads 159.1 ps at ss_100C_1v60, over the 150 ps limit (run record *Release runs*). The tree of release
+Sign-off measured at most 84.1 ps of clock-pin slew at the typical corner. On the flow of
+commit 813f7ad, before the SRAM clock pins had leaves of their own, ``u_bank_0``'s ``clk0``
+read 159.1 ps at ss_100C_1v60, over the 150 ps limit (run record *Release runs*). The tree of release
 1.0, whose upper levels were split at medians across the macro rows, had 1,058, 798 and 371 ps
 of core_clk skew on its final database at the same corners (run record *Clock tree trials*).
-The skew that is left is 13 to 15% of the insertion delay at every corner, so it now scales
+The skew that is left is 13 to 14% of the insertion delay at every corner, so it scales
 with the cells.
 
 

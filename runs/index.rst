@@ -640,3 +640,13 @@ typical-only model and are estimates.
      - n/a
      - not read
      - `release runs <release_runs.rst>`_
+   * - release run: one ``make signoff`` in one go, clean clone, 2 h 18 min (release 1.3)
+     - f9a18cf
+     - sign-off
+     - +0.980 (sign-off)
+     - 0.000
+     - +0.047 (sign-off)
+     - 0
+     - DRC clean, 0 markers, 0 antenna nets
+     - 530,380 (sign-off)
+     - `release runs <release_runs.rst>`_

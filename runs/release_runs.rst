@@ -918,3 +918,52 @@ drivers and the macro cannot be sized. Commit f9a18cf keeps only the nets to the
 placement puts beside the input and ``dout0`` pins. On a19a80f's clock-tree database the
 global-route stage then ends at +0.769 ns (+0.695 ns in the correlation session), and the
 long detours that are left are on held ``dout0`` nets.
+
+Commit f9a18cf
+--------------
+
+The flow of a19a80f with the global-route factor refitted on it (1.063, commit 46c4925) and
+only the nets from the SRAM input and ``dout0`` pins to the buffers beside them kept from repair
+at global route. The release run of 46c4925 was stopped after the clock trees for this commit;
+its ``3_place.odb`` was byte-identical to a19a80f's, and its ``4_cts.odb`` to this run's. One
+``make signoff`` in one go from a clean clone with an empty HOME: 2 h 18 min of wall time
+(23:04 to 01:21 UTC), exit status 2. Stage times: global placement 393 s, tree 151 s, its
+repair 109 s, global route 463 s (+0.769 ns, 2,501 diodes, overflow 0), detailed route 2,419 s
+(27 min of routing and an 11 min diode round, 139 antenna nets after the first route and 11
+after the round, 0 markers), ECO 1,768 s (+0.980 ns on the extracted wires before any repair,
+20 nets with new diodes, 18 diodes beside gates, 0 pins over limits, 0 antenna nets, 0
+markers).
+
+The sign-off ended::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rvc_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Setup +0.980 ns (``u_regs/u_core/read_data[8]``) and hold +0.047 ns, 134.1 mW and 0.22%
+(3.98 mV) of IR drop (estimates), 10,463 excepted endpoints, as recorded from 813f7ad. The
+project's checks ended ``7 passed, 1 failed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, limit
+     - this run
+   * - global-route estimate of wire delay, 10%
+     - -4.6% (0.3237 against 0.3394 ns a path)
+   * - placement estimate of wire delay, 10%
+     - +60.5% (0.5449 ns a path, miss)
+   * - global-route WNS against extracted, 0.3 ns
+     - +0.695 (``u_spoke_b/before_count[4]``) against +0.980 ns (``u_regs/u_core/read_data[8]``), 0.285 ns apart
+   * - endpoints that meet the CTS margin and miss after extraction
+     - 0
+   * - core_clk skew, slow / typical / fast (ps)
+     - 777 / 408 / 248
+   * - register and SRAM clock pins over 150 ps
+     - 0 of 7,777 at every corner
+
+This is release 1.3. The global-route WNS holds with 15 ps to spare: the spoke B count stays
+the worst endpoint at global route, where the estimate reads it 0.2 to 0.3 ns slower than
+extraction, while the refitted factor made the rest of the block read faster there. The
+placement estimate stays the one miss (run record *Layer RC fit and correlation scripts*).
+Not run on this database: ``signoff run --record``, so ``runs/signoff.csv`` keeps the figures
+of 813f7ad, which this run matched.

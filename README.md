@@ -9,94 +9,102 @@ sky130hd from SystemVerilog, through ORFS synthesis and the project's own OpenRO
 
 ![Routed rvc_slice: radar A banks in the northwest arm, radar B banks in the southeast arm, the compositor in the southwest quarter, the notch at the northeast](doc/rvc_slice_routed.png)
 
-The release run of commit 33f34f6, one `make signoff` from a clean clone in 2 h 9 min (run
+The release run of commit f9a18cf, one `make signoff` from a clean clone in 2 h 18 min (run
 record *Release runs*), ended with `SIGNOFF PASS rvc_slice: 29 passed`. Every `signoff` check
 passed on it, among them setup and hold in both modes at every corner, antennas, slew,
 capacitance and fanout, the clock tree, DRC, LVS, routing, IR drop, power, equivalence, gate
-simulation, crossings and the record of figures. The block is still **not signed off**,
-because the project's own correlation check failed on that run. The estimates of wire delay
-read -18.0% (global route) and -31.6% (placement) of extracted against 10%, and the
-global-route WNS read 0.321 ns from extracted against 0.3 ns. Every other project check passed,
-the clock-tree skew budget among them. The misses stand in `signoff/pending` with their figures
-and causes. The RTL is frozen at commit 09e875b and the outline with it.
+simulation, crossings and the record of figures. On the same final database the project's own
+checks met the global-route WNS target (+0.695 against +0.980 ns, 0.285 ns apart), the global-route estimate of wire delay
+(-4.6% of extracted over the 500 worst paths), the CTS margin and every clock pin within
+150 ps at every corner. The block is still **not signed off**, because the placement estimate
+of wire delay reads +60.5% of extracted against 10%. Three different calibrations of it have
+missed, the nearest at +12.7% (run record *Layer RC fit and correlation scripts*), and the miss
+stands in `signoff/pending` with its figures and cause. The RTL is frozen at commit 09e875b
+and the outline with it.
 
 ## Targets and results
 
-Figures are from the release run of commit 33f34f6 unless a row names another run. Sign-off
+Figures are from the release run of commit f9a18cf unless a row names another run. Sign-off
 figures come from its whole `signoff` run, the correlation and clock figures from
 `checks/release.sh` on the same final database. Figures on paths through the SRAMs rest on
 their typical-only model and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 13.333 ns, 0.4 ns uncertainty, 5% OCV | setup worst slack +0.126 ns (sign-off, every mode and corner) | release run |
-| hold, also at the fast corner | 50 ps uncertainty | worst slack +0.030 ns (sign-off) | release run |
+| core clock at ss_100C_1v60 | 13.333 ns, 0.4 ns uncertainty, 5% OCV | setup worst slack +0.980 ns (sign-off, every mode and corner) | release run |
+| hold, also at the fast corner | 50 ps uncertainty | worst slack +0.047 ns (sign-off) | release run |
 | shift mode, 40 ns | both clocks, scan enable and test mode set | setup and hold met at every corner (sign-off) | release run |
-| clock tree, sign-off | 150 ps clock-pin slew at typical; port registers within 500 ps of their mean (600 ps for hclk) | slew at most 83.8 ps; core_clk port registers 361 ps and hclk 195 ps off their mean at worst | release run, sign-off clocks |
-| clock tree, built for the slow corner | every clock pin within 150 ps at every corner; skew within 0.8 / 0.6 / 0.35 ns at slow / typical / fast | 0 of 7,777 clock pins over 150 ps at any corner; core_clk skew 761 / 477 / 271 ps, hclk 302 / 217 / 110 ps | `make clock-report`, release run |
+| clock tree, sign-off | 150 ps clock-pin slew at typical; port registers within 500 ps of their mean (600 ps for hclk) | slew at most 84.1 ps; core_clk port registers 336 ps and hclk 117 ps off their mean at worst | release run, sign-off clocks |
+| clock tree, built for the slow corner | every clock pin within 150 ps at every corner; skew within 0.8 / 0.6 / 0.35 ns at slow / typical / fast | 0 of 7,777 clock pins over 150 ps at any corner; core_clk skew 777 / 408 / 248 ps, hclk 227 / 164 / 53 ps | `make clock-report`, release run |
 | compositor throughput | 1,024 cycles a line | 1,024 (`FIGURE line_cycles`) | sign-off bench, release run |
 | first pixel after the line start | at most 17 cycles | 16 (`FIGURE first_pixel_cycles`) | sign-off bench, release run |
-| write-buffer depth | 16 to 48, nearest 37,000 placed cells | 16; 48,772 synthesized, 51,630 placed, 63,857 in the final database with diodes and decap | release run |
+| write-buffer depth | 16 to 48, nearest 37,000 placed cells | 16; 48,772 synthesized, 51,693 placed, 58,098 in the final database with diodes and decap | release run |
 | utilization on the L-shaped core | starts at 46% | 45.9% planned, 47.4% placed, 49.7% final | release run |
 | line and branch coverage | 90% each | 99.25% lines, 98.64% branches | sign-off coverage, release run |
-| static IR drop | 2% per rail, 6 mW a macro, fed at the met5 strap ends on the outline | 0.22% on VDD (3.98 mV), 0.21% on VSS (3.75 mV), at 134.2 mW of the workload (estimates: the SRAM power is the 6 mW figure) | sign-off ir and power, release run |
-| estimated against extracted wire delay | within 10% over the 500 worst paths | global-route estimate -18.0% (miss); placement estimate -31.6% (miss). With the layer RC calibrated on the worst paths: global route -1.4%, placement +22.8% (release run of 7fa47b1) | `checks/correlation_wire_delay.py`, release run |
-| global-route WNS against extracted | within 0.3 ns | -0.195 against +0.126 ns: 0.321 ns apart (miss; 0.224 on 3b93d00 and 0.268 on 4acb0af with the same global route) | `checks/correlation_wns.py`, release run |
+| static IR drop | 2% per rail, 6 mW a macro, fed at the met5 strap ends on the outline | 0.22% on VDD (3.98 mV), 0.21% on VSS (3.75 mV), at 134.1 mW of the workload (estimates: the SRAM power is the 6 mW figure) | sign-off ir and power, release run |
+| estimated against extracted wire delay | within 10% over the 500 worst paths | global-route estimate -4.6% (met); placement estimate +60.5% (miss; +12.7% at the nearest, trial run of 9dff705) | `checks/correlation_wire_delay.py`, release run |
+| global-route WNS against extracted | within 0.3 ns | +0.695 against +0.980 ns: 0.285 ns apart (met) | `checks/correlation_wns.py`, release run |
 | endpoints that meet their CTS margin | none misses after extraction | none | `checks/correlation_margin.py`, release run |
 | DRC and LVS | the kit's decks, unchanged | DRC clean, LVS matched | sign-off drc and lvs, release run |
 | antennas | none | none | sign-off antenna, release run |
 | slew, capacitance and fanout | the kit's and the SDC's limits | no miss at any corner in either mode | sign-off electrical, release run |
-| route stage | one detailed route and at most one small diode round | 23 min routing and 10 min for one diode round at eight threads, 0 markers | release run |
-| release run | `make signoff` in one go, under four hours | 2 h 9 min from a clean clone | release run |
+| route stage | one detailed route and at most one small diode round | 27 min routing and 11 min for one diode round at eight threads, 0 markers | release run |
+| release run | `make signoff` in one go, under four hours | 2 h 18 min from a clean clone | release run |
 | sign-off | SIGNOFF PASS | `SIGNOFF PASS rvc_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` in `make signoff` | release run |
 
 Run records are in `runs/`, with the table of runs in `runs/index.rst`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 33f34f6, judged by one `make signoff` in a clean clone with an empty
-HOME, which took 2 h 9 min of wall time and ended with exit status 2 after `SIGNOFF PASS`,
-because the correlation check failed (run record *Release runs*). Its flow is that of release
-1.1 (commit 3b93d00), and its record of figures is the one taken from the release run of
-3b93d00. It is **not signed off** while the correlation targets are missed.
+Release 1.3 is commit f9a18cf, judged by one `make signoff` in a clean clone with an empty
+HOME, which took 2 h 18 min of wall time and ended with exit status 2 after `SIGNOFF PASS`,
+because the correlation check failed on the placement estimate (run record *Release runs*).
+It is **not signed off** while that target is missed. The later commits on the main line
+change only documents and run records.
 
 The hand-off views are built by `make views` into `build/flow/views`: the GDS, the abstract
 LEF with the L-shaped outline, Liberty at the slow, typical and fast corners, the netlist with
 and without power pins, SPEF at each corner and the SDC of each mode. Each view is read back by
 the tool that consumes it, and `make views` fails on an error there. Chip integration is
-described in *rvc_slice integration*.
+described in *rvc_slice integration*, whose figures are this release's.
 
-Closed in this release, beside what releases 1.0 (commit f423d7c) and 1.1 (commit 3b93d00)
-closed: a whole `signoff` run that passes in one `make signoff`. Release 1.1 already closed the
-last antenna net, the clock-tree skew budget at every corner and, on its own run, the
-global-route WNS. Release 1.0 closed setup and hold in both modes at every corner, every slew,
+Closed in this release: the global-route WNS and the global-route estimate of wire delay on the
+same run as `SIGNOFF PASS`, and every SRAM clock pin within 150 ps at the slow corner. Release
+1.2 (commit 33f34f6) closed a whole `signoff` run that passes in one `make signoff`, release 1.1
+(commit 3b93d00) the last antenna net and the clock-tree skew budget at every corner, and
+release 1.0 (commit f423d7c) setup and hold in both modes at every corner, every slew,
 capacitance and fanout limit, the sign-off clock checks, DRC and LVS, IR drop, a route stage of
-one detailed route and one diode round, an ECO that routes only the nets that it changes, one
-`make signoff` in one go in about two hours, the vertical scroll across slices and the spoke
-word delayed across an offset change (rules for the chip's software in *rvc_slice
-specification*, sections Scrolling across slices and Offset changes and the scan converter),
-and a named test for every reset item of the verification plan.
+one detailed route and one diode round, an ECO that routes only the nets that it changes, the
+vertical scroll across slices and the spoke word delayed across an offset change (rules for the
+chip's software in *rvc_slice specification*, sections Scrolling across slices and Offset
+changes and the scan converter), and a named test for every reset item of the verification
+plan.
 
-The flow on the main line has moved on since the release commit, and release 1.2 is rebuilt
-from commit 33f34f6, not from the main line. Three flow commits followed, each judged by its
-own release run:
+The flow commits since release 1.2, each judged by its own run:
 
-| commit | change | release run |
+| commit | change | run |
 |---|---|---|
-| 4acb0af | clock-tree balancing plan walked by instance name, so that a rebuild repeats the tree | every layout check passed; `SIGNOFF FAIL` on the record alone (a diode on the core reset input net adds two excepted endpoints); global-route WNS 0.268 ns from extracted |
-| 7fa47b1 | slow-corner resistance of the layer RC calibrated on the 500 worst paths (`flow/fit_worst_paths.py`) | every layout check passed; global-route wire delay -1.4% (met), placement +22.8% (miss), global-route WNS 0.579 ns (miss); `SIGNOFF FAIL` on the record alone (549 clock-gate copies against 538) |
-| 813f7ad | global route with all of met4, so that SRAM pin nets escape their gcell without a detour | every layout check passed, setup +0.832 ns; global-route wire delay +5.9% (met), placement +39.6% and global-route WNS 0.837 ns (pessimistic at global route) missed; one SRAM clock pin at 159 ps at the slow corner; `SIGNOFF FAIL` on the record alone |
+| 4acb0af | clock-tree balancing plan walked by instance name, so that a rebuild repeats the tree | release run: every layout check passed; `SIGNOFF FAIL` on the record alone; global-route WNS 0.268 ns from extracted |
+| 7fa47b1 | slow-corner resistance of the layer RC calibrated on the 500 worst paths (`flow/fit_worst_paths.py`) | release run: global-route wire delay -1.4%, placement +22.8% (miss), global-route WNS 0.579 ns (miss); `SIGNOFF FAIL` on the record alone |
+| 813f7ad | global route with all of met4 | release run: setup +0.832 ns; placement +39.6% and global-route WNS 0.837 ns missed; one SRAM clock pin at 159 ps at the slow corner; record renewed from it |
+| f96706b, 9c7562b | each SRAM clock pin on a leaf of its own; setup at global route repaired to the stage margin of 0.75 ns, before and after the diodes, with the SRAM pin nets kept from repair | judged by the release run of a19a80f |
+| a19a80f | `fit_worst_paths.py` can hold the placement factor | release run: `SIGNOFF PASS`, global-route WNS 0.088 ns from extracted, clock pins within 150 ps; global-route wire delay +10.4% and placement +110.8% missed |
+| 9dff705 (trial branch) | placement factor held at 1.25 | placement +12.7% (the nearest); `SIGNOFF FAIL` on one dout1 pin's capacitance and on the record; not taken |
+| 46c4925 | global-route factor refitted on a19a80f (1.063) | release run stopped after the clock trees for the next commit |
+| f9a18cf | only the nets to the SRAM pin buffers kept from repair, so that dout1 nets can be buffered | release 1.3 |
 
-A whole `signoff run --record` on the final database of 813f7ad ended with `SIGNOFF PASS
-rvc_slice: 28 passed` and wrote `runs/signoff.csv` on the main line, so the record now holds
-the figures of the main line's flow. The flow repeats itself: two runs of the tree stage, and
-of the route stage, on one database wrote identical databases.
+Every stage repeats exactly: the release runs of 813f7ad and a19a80f wrote byte-identical
+placed databases, and that of a19a80f the same tree, clock-tree and global-route databases as
+the trials that preceded it.
 
-Open: the correlation targets (the global-route wire delay is met on the main line's flow, the
-global-route WNS and the placement estimate are not), the placement estimate's calibration,
-which changes the layout that it is fitted on, one SRAM clock pin over 150 ps at the slow
-corner on the main line's flow, and two radars that move by different numbers of rows
-(*rvc_slice specification*, section Open limitations).
+Open: the placement estimate of wire delay, which three calibrations have missed because one
+resistance per micron cannot follow both the met2 and the met3 and met4 runs of the worst paths
+and a new factor moves the placement that it is fitted on; a global-route WNS that is 0.285 ns
+from extracted against 0.3 ns, with little room; and two radars that move by different numbers
+of rows (*rvc_slice specification*, section Open limitations).
+
+Release 1.2 is commit 33f34f6 (`SIGNOFF PASS` in one `make signoff`, 2 h 9 min, both
+correlation targets missed).
 
 ## Tools
 
@@ -118,7 +126,7 @@ and scan targets. It also shifts a pattern through every scan chain of that data
 (`checks/scan_shift.py`), checks that no control output is unknown after reset, on the RTL and
 on the synthesized netlist (`checks/four_state.py`), and scrolls eight slice models of the
 reference model across slice borders (`checks/chip_scroll.sh`). It closes with a line
-`N passed, N failed`. On a clean clone with an empty HOME it took 723 s (commit 6b1751a:
+`N passed, N failed`. On a clean clone with an empty HOME it took 835 s (commit 495ec2e:
 8 passed, 0 failed).
 
 Other targets: `make synth`, `make synth-depths`, `make floorplan`, `make place`, `make cts`

@@ -963,7 +963,8 @@ project's checks ended ``7 passed, 1 failed``:
 
 This is release 1.3. The global-route WNS holds with 15 ps to spare: the spoke B count stays
 the worst endpoint at global route, where the estimate reads it 0.2 to 0.3 ns slower than
-extraction, while the refitted factor made the rest of the block read faster there. The
+extraction, while the worst endpoint after extraction, the register file's read data, reads
+0.13 ns faster at global route (+1.112 ns). The
 placement estimate stays the one miss (run record *Layer RC fit and correlation scripts*).
 Not run on this database: ``signoff run --record``, so ``runs/signoff.csv`` keeps the figures
 of 813f7ad, which this run matched.

@@ -60,7 +60,8 @@ Release 1.3 is commit f9a18cf, judged by one `make signoff` in a clean clone wit
 HOME, which took 2 h 18 min of wall time and ended with exit status 2 after `SIGNOFF PASS`,
 because the correlation check failed on the placement estimate (run record *Release runs*).
 It is **not signed off** while that target is missed. The later commits on the main line
-change only documents and run records.
+change only documents, run records and the Makefile's `layer-rc-fit` target, which no stage
+runs.
 
 The hand-off views are built by `make views` into `build/flow/views`: the GDS, the abstract
 LEF with the L-shaped outline, Liberty at the slow, typical and fast corners, the netlist with

@@ -966,5 +966,6 @@ the worst endpoint at global route, where the estimate reads it 0.2 to 0.3 ns sl
 extraction, while the worst endpoint after extraction, the register file's read data, reads
 0.13 ns faster at global route (+1.112 ns). The
 placement estimate stays the one miss (run record *Layer RC fit and correlation scripts*).
-Not run on this database: ``signoff run --record``, so ``runs/signoff.csv`` keeps the figures
-of 813f7ad, which this run matched.
+A whole ``signoff run --record`` on a copy of this run's final database then ended with
+``SIGNOFF PASS rvc_slice: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults,
+record`` (28 min) and wrote ``runs/signoff.csv`` with this release's figures.

@@ -198,29 +198,6 @@ foreach inst [[block] getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 }
-# Drivers of nets over a slew or capacitance limit on the extracted wires
-# get the smallest larger size of their cell that clears the net. Repair
-# estimates every net that it edits from the placement, which misses the
-# routes around the macros: on the release run of 872e931 it resized 3 of 9
-# such drivers and left 25 pins at up to 1.60 ns against 1.5, on nets routed
-# 1,000 um and more round an SRAM. The wire stays as routed, so the extracted
-# parasitics still hold for it. The smallest size keeps the extra load on the
-# driver's own inputs low: the strongest size, nor2_8 in place of nor2_1 in
-# u_spoke_a, cost the spoke input path to held_count[4] its setup slack.
-proc limit_violators {} {
-    utl::teeStringBegin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [utl::teeStringEnd]
-    set pins {}
-    foreach line [split $text \n] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
-            lappend pins $pin
-        } elseif {![regexp {^(|max slew|max capacitance|Pin\s+Limit\s+(Slew|Cap)\s+Slack|-+)\s*$} $line]} {
-            stage_fail "unparsed line in the limit report: $line"
-        }
-    }
-    return $pins
-}
 
 proc net_of {name} {
     set pin [sta::find_pin $name]
@@ -233,6 +210,16 @@ proc net_of {name} {
     stage_fail "no pin or port $name"
 }
 
+# Drivers of nets over a slew or capacitance limit on the extracted wires
+# get the smallest larger size of their cell that clears the net. Repair
+# estimates every net that it edits from the placement, which misses the
+# routes around the macros: on the release run of 872e931 it resized 3 of 9
+# such drivers and left 25 pins at up to 1.60 ns against 1.5, on nets routed
+# 1,000 um and more round an SRAM. The wire stays as routed, so the extracted
+# parasitics still hold for it. The smallest size keeps the extra load on the
+# driver's own inputs low: the strongest size, nor2_8 in place of nor2_1 in
+# u_spoke_a, cost the spoke input path to held_count[4] its setup slack.
+#
 # The net is routed again with its new driver, so a size counts only where
 # it leaves the slew within 80% of the SDC's 1.5 ns, as global-route repair
 # aims
@@ -376,14 +363,11 @@ if {[dict size $changed] > 0} {
 
 # Diodes where antennas remain, one round. On the release run of 872e931 it
 # left u_bank_0/stored_word[31] at a side-area ratio of 406 against 400 on
-# met1. A margin of 20 here took diodes into so many nets that the router
-# stopped on a pin that its guides missed (DRT-0206).
+# met1.
 set antennas_before_diodes [check_antennas]
 set diode_rounds 0
 if {$antennas_before_diodes > 0} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
-    global_connect
-    detailed_route -output_drc $drc_report -verbose 1
+    diode_round $drc_report
     incr diode_rounds
 }
 

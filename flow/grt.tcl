@@ -7,14 +7,12 @@ open_stage 4_cts
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 
-route_layer_adjustments
-
 # The SRAM pins lie on met4 at the macro edge, and their nets climb out of the
 # pin's gcell on met4. With a tenth of met4 held back, nets from u_bank_1's
 # port-0 pins found no free met4 edge and ran up to 250 um along the edge and
 # back, and repair then buffered them into chains. So this stage routes with
 # all of met4, as the later stages' incremental routes do.
-set_global_routing_layer_adjustment met4 0.0
+route_layer_adjustments 0.0
 
 # Every SRAM input pin and dout0 pin has a buffer beside it from placement,
 # a few microns away. Along a macro edge the router gives the pin row little
@@ -25,17 +23,22 @@ set_global_routing_layer_adjustment met4 0.0
 # the nets to those buffers alone at this stage. The dout1 pins drive the
 # display logic directly and stay in repair, since the macro cannot be sized
 # and a dout1 net over its capacitance limit needs a buffer here.
-proc hold_sram_nets {hold} {
-    foreach inst [sram_instances] {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            if {[$iterm isInputSignal] || [string match {dout0*} [[$iterm getMTerm] getName]]} {
-                $net setDoNotTouch $hold
-            }
+set held_sram_nets {}
+foreach inst [sram_instances] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
         }
+        if {[$iterm isInputSignal] || [string match {dout0*} [[$iterm getMTerm] getName]]} {
+            lappend held_sram_nets $net
+        }
+    }
+}
+proc hold_sram_nets {hold} {
+    global held_sram_nets
+    foreach net $held_sram_nets {
+        $net setDoNotTouch $hold
     }
 }
 

@@ -42,17 +42,14 @@ check_supplies
 
 # Detailed routing, then at most one round of diodes where antennas remain
 set drc_report $out/reports/route_drc.rpt
-set route_arguments [list -output_drc $drc_report -verbose 1]
 set started [clock seconds]
-detailed_route {*}$route_arguments
+detailed_route -output_drc $drc_report -verbose 1
 set route_minutes [expr {([clock seconds] - $started) / 60}]
 set repair_minutes 0
 set antennas_after_route [check_antennas]
 if {$antennas_after_route > 0} {
     set started [clock seconds]
-    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
-    global_connect
-    detailed_route {*}$route_arguments
+    diode_round $drc_report
     set repair_minutes [expr {([clock seconds] - $started) / 60}]
 }
 check_antennas -report_file $out/reports/route_antennas.txt

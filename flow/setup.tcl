@@ -80,11 +80,21 @@ proc read_shift_constraints {} {
 # 44 iterations and then overflowed once repair moved cells. The overflow sits
 # where the merge logic meets the SRAMs' port-0 pins, and the whole block uses
 # under a fifth of its tracks.
-proc route_layer_adjustments {} {
+proc route_layer_adjustments {{met4 0.1}} {
     set_global_routing_layer_adjustment met1 0.3
     set_global_routing_layer_adjustment met2 0.2
     set_global_routing_layer_adjustment met3 0.1
-    set_global_routing_layer_adjustment met4 0.1
+    set_global_routing_layer_adjustment met4 $met4
+}
+
+# One round of diodes on a routed block, with the nets that it changed
+# routed again. A margin of 20 after detailed routing took diodes into so
+# many nets that the router stopped on a pin that its guides missed
+# (DRT-0206).
+proc diode_round {drc_report} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
+    global_connect
+    detailed_route -output_drc $drc_report -verbose 1
 }
 
 proc after_load {} {

@@ -187,17 +187,17 @@ extract-corr: final
 # Layer RC fit over all nets, then the slow corner's resistance calibrated on
 # the worst setup paths. It rewrites flow/layer_rc.tcl, an input of every
 # stage, so run it between full runs. LAYER_RC_BASE names another set fitted
-# over all nets to calibrate, WIRE_FACTOR holds the placement factor and
-# FIT_SOURCE names the run in the header. The committed file calibrates the
-# first full pass's set (git show 33f34f6:flow/layer_rc.tcl) with
-# WIRE_FACTOR=1.4434 on the release run of a19a80f.
-LAYER_RC_BASE ?= $(CORR_OUT)/layer_rc_all_nets.tcl
+# over all nets to calibrate in place of a new fit, WIRE_FACTOR holds the
+# placement factor and FIT_SOURCE names the run in the header. The committed
+# file calibrates the first full pass's set (git show 33f34f6:flow/layer_rc.tcl)
+# with WIRE_FACTOR=1.4434 on the release run of a19a80f.
+LAYER_RC_ALL_NETS := $(CORR_OUT)/layer_rc_all_nets.tcl
 layer-rc-fit: extract-corr
-	env FIT_ODB=$(FLOW_OUT)/6_final.odb FIT_SPEF_SLOW=$(CORR_OUT)/6_final_slow.spef \
-		FIT_SPEF_FAST=$(CORR_OUT)/6_final_fast.spef FIT_OUTPUT=$(CORR_OUT)/layer_rc_all_nets.tcl \
-		$(CORR_OPENROAD) flow/fit_layer_rc.tcl
+	$(if $(LAYER_RC_BASE),,env FIT_ODB=$(FLOW_OUT)/6_final.odb FIT_SPEF_SLOW=$(CORR_OUT)/6_final_slow.spef \
+		FIT_SPEF_FAST=$(CORR_OUT)/6_final_fast.spef FIT_OUTPUT=$(LAYER_RC_ALL_NETS) \
+		$(CORR_OPENROAD) flow/fit_layer_rc.tcl)
 	flow/fit_worst_paths.py --routed $(FLOW_OUT)/6_final.odb --spef $(CORR_OUT)/6_final_slow.spef \
-		--layer-rc $(LAYER_RC_BASE) --output flow/layer_rc.tcl --work $(CORR_OUT)/worst_paths_fit \
+		--layer-rc $(or $(LAYER_RC_BASE),$(LAYER_RC_ALL_NETS)) --output flow/layer_rc.tcl --work $(CORR_OUT)/worst_paths_fit \
 		$(if $(WIRE_FACTOR),--wire-factor $(WIRE_FACTOR)) $(if $(FIT_SOURCE),--source "$(FIT_SOURCE)")
 
 # Correlation targets on the final run

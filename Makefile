@@ -188,17 +188,20 @@ extract-corr: final
 # the worst setup paths. It rewrites flow/layer_rc.tcl, an input of every
 # stage, so run it between full runs. LAYER_RC_BASE names another set fitted
 # over all nets to calibrate in place of a new fit, WIRE_FACTOR holds the
-# placement factor and FIT_SOURCE names the run in the header. The committed
-# file calibrates the first full pass's set (git show 33f34f6:flow/layer_rc.tcl)
-# with WIRE_FACTOR=1.4434 on the release run of a19a80f.
+# placement factor, FIT_SOURCE names the run in the header and
+# LAYER_RC_BASE_SOURCE the run of LAYER_RC_BASE. The committed file calibrates
+# the first full pass's set (git show 33f34f6:flow/layer_rc.tcl) with
+# WIRE_FACTOR=1.4434 on the release run of a19a80f, with FIT_SOURCE and
+# LAYER_RC_BASE_SOURCE as its first lines give them.
 LAYER_RC_ALL_NETS := $(CORR_OUT)/layer_rc_all_nets.tcl
 layer-rc-fit: extract-corr
 	$(if $(LAYER_RC_BASE),,env FIT_ODB=$(FLOW_OUT)/6_final.odb FIT_SPEF_SLOW=$(CORR_OUT)/6_final_slow.spef \
-		FIT_SPEF_FAST=$(CORR_OUT)/6_final_fast.spef FIT_OUTPUT=$(LAYER_RC_ALL_NETS) \
+		FIT_SPEF_FAST=$(CORR_OUT)/6_final_fast.spef FIT_OUTPUT=$(LAYER_RC_ALL_NETS) FIT_SOURCE="$(FIT_SOURCE)" \
 		$(CORR_OPENROAD) flow/fit_layer_rc.tcl)
 	flow/fit_worst_paths.py --routed $(FLOW_OUT)/6_final.odb --spef $(CORR_OUT)/6_final_slow.spef \
 		--layer-rc $(or $(LAYER_RC_BASE),$(LAYER_RC_ALL_NETS)) --output flow/layer_rc.tcl --work $(CORR_OUT)/worst_paths_fit \
-		$(if $(WIRE_FACTOR),--wire-factor $(WIRE_FACTOR)) $(if $(FIT_SOURCE),--source "$(FIT_SOURCE)")
+		$(if $(WIRE_FACTOR),--wire-factor $(WIRE_FACTOR)) $(if $(FIT_SOURCE),--source "$(FIT_SOURCE)") \
+		$(if $(LAYER_RC_BASE_SOURCE),--base-source "$(LAYER_RC_BASE_SOURCE)")
 
 # Correlation targets on the final run
 correlation: extract-corr

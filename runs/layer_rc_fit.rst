@@ -515,6 +515,67 @@ fitted on and the paths that come out worst, and no single figure has held withi
 placement of 1.443 makes the register-file paths worst on a19a80f, where the one signal figure
 overstates their met3 and met4 runs twofold, and 1.25 came within 2.7 points on its own layout.
 
+One placement estimate for six layouts
+--------------------------------------
+
+Every calibration so far was fitted on one layout and judged on the next. To see whether any
+figures of the estimate's form could hold on all of them, the placement estimate was timed
+again on the final databases of six runs (33f34f6, 7fa47b1, 813f7ad, a19a80f, the trial
+9dff705, built with a placement factor of 1.25, and f9a18cf), on the 500 worst extracted
+paths of each, as
+``checks/correlation_wire_delay.py`` picks and sums them. The estimate can give horizontal and
+vertical wires their own figures (``set_wire_rc -h_resistance -v_resistance -h_capacitance
+-v_capacitance``), so 80 settings of the slow signal wire were timed: horizontal resistance at
+0.15 to 1.0 times the figure in use (0.15 gives about met3's 3.4e-4 kohm/um), vertical resistance at 0.6 to 1.2, and
+horizontal and vertical capacitance at 0.8 to 1.2. The commands ran from a scratch script
+outside the repository, with the committed layer RC loaded first.
+
+.. list-table:: Placement estimate against extracted, 500 worst paths of each layout
+   :header-rows: 1
+
+   * - signal wire at the slow corner (factors on R and C, horizontal and vertical)
+     - 33f34f6
+     - 7fa47b1
+     - 813f7ad
+     - a19a80f
+     - 9dff705
+     - f9a18cf
+   * - in use: one figure (1.443 times the fit over all nets)
+     - -3.3%
+     - +22.8%
+     - +39.6%
+     - +110.8%
+     - +29.0%
+     - +60.5%
+   * - horizontal resistance at met3's figure (R 0.15 and 1.0, C 1.0 and 1.0)
+     - -30.2%
+     - -13.4%
+     - -2.4%
+     - +18.3%
+     - -7.1%
+     - +2.1%
+   * - nearest over the five layouts from 7fa47b1 on (R 0.15 and 1.0, C 0.8 and 1.0)
+     - -31.4%
+     - -14.9%
+     - -4.2%
+     - +13.0%
+     - -9.6%
+     - -1.3%
+   * - nearest over all six (R 0.15 and 1.0, C 0.8 and 1.2)
+     - -23.5%
+     - -4.7%
+     - +7.1%
+     - +23.1%
+     - +0.5%
+     - +9.0%
+
+Horizontal wires taken at met3's resistance come nearest, since the worst paths' long
+horizontal runs are routed on met3, but no setting holds every layout within 10%. The best
+leaves 14.9% on the five layouts of the present flow and 23.5% on all six, and a19a80f and
+7fa47b1 pull opposite ways under every setting. The spread comes from which nets come out
+worst in each layout, which the estimate cannot see from a Steiner length, so a fourth
+calibration of the same kind was not run. The set in use stays as it is.
+
 Not done
 --------
 

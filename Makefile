@@ -189,7 +189,9 @@ extract-corr: final
 # stage, so run it between full runs. LAYER_RC_BASE names another set fitted
 # over all nets to calibrate in place of a new fit, WIRE_FACTOR holds the
 # placement factor, FIT_SOURCE names the run in the header and
-# LAYER_RC_BASE_SOURCE the run of LAYER_RC_BASE. The committed file calibrates
+# LAYER_RC_BASE_SOURCE the run of LAYER_RC_BASE. HORIZONTAL_LAYER gives
+# horizontal signal wires that layer's resistance at the slow corner, as the
+# trials of fdfe941 and 028a8a5 ran with met3. The committed file calibrates
 # the first full pass's set (git show 33f34f6:flow/layer_rc.tcl) with
 # WIRE_FACTOR=1.4434 on the release run of a19a80f, with FIT_SOURCE and
 # LAYER_RC_BASE_SOURCE as its first lines give them.
@@ -201,7 +203,8 @@ layer-rc-fit: extract-corr
 	flow/fit_worst_paths.py --routed $(FLOW_OUT)/6_final.odb --spef $(CORR_OUT)/6_final_slow.spef \
 		--layer-rc $(or $(LAYER_RC_BASE),$(LAYER_RC_ALL_NETS)) --output flow/layer_rc.tcl --work $(CORR_OUT)/worst_paths_fit \
 		$(if $(WIRE_FACTOR),--wire-factor $(WIRE_FACTOR)) $(if $(FIT_SOURCE),--source "$(FIT_SOURCE)") \
-		$(if $(LAYER_RC_BASE_SOURCE),--base-source "$(LAYER_RC_BASE_SOURCE)")
+		$(if $(LAYER_RC_BASE_SOURCE),--base-source "$(LAYER_RC_BASE_SOURCE)") \
+		$(if $(HORIZONTAL_LAYER),--horizontal-layer $(HORIZONTAL_LAYER))
 
 # Correlation targets on the final run
 correlation: extract-corr

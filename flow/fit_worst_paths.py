@@ -28,6 +28,7 @@ parser.add_argument("--paths", default=500, type=int)
 parser.add_argument("--source", help="the run of the routed database, for the generated file's header")
 parser.add_argument("--wire-factor", type=float, help="signal wire factor to hold instead of fitting it")
 parser.add_argument("--base-source", help="the run that the layer RC fitted over all nets comes from, for the header")
+parser.add_argument("--horizontal-layer", help="layer whose slow resistance horizontal signal wires take before global routing")
 arguments = parser.parse_args()
 work = arguments.work.resolve()
 work.mkdir(parents=True, exist_ok=True)
@@ -52,9 +53,32 @@ if arguments.base_source:
         verdicts.give_up(f"{arguments.layer_rc} names no source in its title line")
 
 
+# Horizontal signal wires can take one layer's resistance at the slow corner,
+# since the worst paths' long horizontal runs are routed on met3 while the
+# vertical ones stay on met2
+horizontal_resistance = None
+if arguments.horizontal_layer:
+    found = re.findall(rf"^    slow {re.escape(arguments.horizontal_layer)} ([0-9.e+-]+) [0-9.e+-]+$", fitted, re.M)
+    if len(found) != 1:
+        verdicts.give_up(f"{arguments.layer_rc} has no slow {arguments.horizontal_layer} line")
+    horizontal_resistance = float(found[0])
+
+
 def scaled(route_factor, wire_factor):
     text = layer_line.sub(lambda m: f"{m[1]}{float(m[3]) * route_factor:.4e}{m[4]}", fitted)
-    return wire_line.sub(lambda m: f"{m[1]}{float(m[2]) * wire_factor:.4e}{m[3]}", text)
+    text = wire_line.sub(lambda m: f"{m[1]}{float(m[2]) * wire_factor:.4e}{m[3]}", text)
+    if horizontal_resistance is None:
+        return text
+    resistance, capacitance = (value.strip() for value in wire_line.search(text).group(2, 3))
+    return text.rstrip("\n") + f"""
+
+# Horizontal signal wires before global routing at {arguments.horizontal_layer}'s resistance,
+# since the worst paths' long horizontal runs are routed on {arguments.horizontal_layer}
+if {{[sta::find_scene slow] ne "NULL"}} {{
+    set_wire_rc -corner slow -signal -h_resistance {horizontal_resistance:.4e} -v_resistance {resistance} \\
+        -h_capacitance {capacitance} -v_capacitance {capacitance}
+}}
+"""
 
 
 def wire_delays(route_factor, wire_factor, name):

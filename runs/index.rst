@@ -650,3 +650,23 @@ typical-only model and are estimates.
      - DRC clean, 0 markers, 0 antenna nets
      - 530,380 (sign-off)
      - `release runs <release_runs.rst>`_
+   * - release run: one ``make signoff`` in one go, clean clone, 2 h 21 min (release 1.4), every database byte-identical to f9a18cf's
+     - 264114c
+     - sign-off
+     - +0.980 (sign-off)
+     - 0.000
+     - +0.047 (sign-off)
+     - 0
+     - DRC clean, 0 markers, 0 antenna nets
+     - 530,380 (sign-off)
+     - `release runs <release_runs.rst>`_
+   * - trial: ``make signoff`` with horizontal signal wires at met3's resistance before global routing, in a clone whose build began as a copy of f9a18cf's
+     - fdfe941 (trial branch)
+     - sign-off
+     - +0.844 (sign-off)
+     - 0.000
+     - +0.045 (sign-off)
+     - 0
+     - DRC clean, 0 markers, 0 antenna nets
+     - 531,630 (sign-off)
+     - `release runs <release_runs.rst>`_

@@ -573,8 +573,15 @@ Horizontal wires taken at met3's resistance come nearest, since the worst paths'
 horizontal runs are routed on met3, but no setting holds every layout within 10%. The best
 leaves 14.9% on the five layouts of the present flow and 23.5% on all six, and a19a80f and
 7fa47b1 pull opposite ways under every setting. The spread comes from which nets come out
-worst in each layout, which the estimate cannot see from a Steiner length, so a fourth
-calibration of the same kind was not run. The set in use stays as it is.
+worst in each layout, which the estimate cannot see from a Steiner length.
+
+The physical part of the nearest settings, horizontal wires at met3's resistance with the
+capacitance left alone, was then run as a trial (commit fdfe941, run record *Release runs*).
+On its own layout the placement estimate read -10.7%, the nearest of any run, and the
+global-route WNS came within 0.026 ns of extracted. That layout asks 1.702 for the vertical
+resistance against the 1.443 in use. ``flow/fit_worst_paths.py --horizontal-layer met3``
+(``make layer-rc-fit HORIZONTAL_LAYER=met3``) writes such a set. The committed set stays the
+one of release 1.4 until a run with its own record has passed.
 
 Not done
 --------

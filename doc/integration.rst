@@ -8,7 +8,8 @@ to place, connect, clock, reset, power and test a slice. What is seen at the por
 in *rvc_slice interface*, and the design behind it in *rvc_slice specification*.
 
 The slice is not signed off. The views and figures here come from the release run of commit
-f9a18cf, one ``make signoff`` in a clean clone, and a figure from any other run names that run.
+f9a18cf, one ``make signoff`` in a clean clone, whose databases the release run of 264114c
+(release 1.4) built again byte for byte, and a figure from any other run names that run.
 The whole sign-off of the release run passed, but the project's own correlation check failed on
 the same database on the placement estimate, and what is open is listed in section Open
 limitations.

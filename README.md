@@ -9,22 +9,25 @@ sky130hd from SystemVerilog, through ORFS synthesis and the project's own OpenRO
 
 ![Routed rvc_slice: radar A banks in the northwest arm, radar B banks in the southeast arm, the compositor in the southwest quarter, the notch at the northeast](doc/rvc_slice_routed.png)
 
-The release run of commit f9a18cf, one `make signoff` from a clean clone in 2 h 18 min (run
-record *Release runs*), ended with `SIGNOFF PASS rvc_slice: 29 passed`. Every `signoff` check
+The release run of commit 264114c, one `make signoff` from a clean clone in 2 h 21 min (run
+record *Release runs*), ended with `SIGNOFF PASS rvc_slice: 29 passed`. Every database that it
+built is byte-identical to that of the release run of f9a18cf. Every `signoff` check
 passed on it, among them setup and hold in both modes at every corner, antennas, slew,
 capacitance and fanout, the clock tree, DRC, LVS, routing, IR drop, power, equivalence, gate
 simulation, crossings and the record of figures. On the same final database the project's own
 checks met the global-route WNS target (+0.695 against +0.980 ns, 0.285 ns apart), the global-route estimate of wire delay
 (-4.6% of extracted over the 500 worst paths), the CTS margin and every clock pin within
 150 ps at every corner. The block is still **not signed off**, because the placement estimate
-of wire delay reads +60.5% of extracted against 10%. Three different calibrations of it have
-missed, the nearest at +12.7% (run record *Layer RC fit and correlation scripts*), and the miss
-stands in `signoff/pending` with its figures and cause. The RTL is frozen at commit 09e875b
+of wire delay reads +60.5% of extracted against 10%. Four different calibrations of it have
+missed, the nearest at -10.7% on a trial with horizontal wires at met3's resistance (run
+records *Layer RC fit and correlation scripts* and *Release runs*), and the miss stands in
+`signoff/pending` with its figures and cause. The RTL is frozen at commit 09e875b
 and the outline with it.
 
 ## Targets and results
 
-Figures are from the release run of commit f9a18cf unless a row names another run. Sign-off
+Figures are from the release run of commit 264114c unless a row names another run. Its final
+database is that of f9a18cf, byte for byte. Sign-off
 figures come from its whole `signoff` run, the correlation and clock figures from
 `checks/release.sh` on the same final database. Figures on paths through the SRAMs rest on
 their typical-only model and are estimates.
@@ -42,26 +45,27 @@ their typical-only model and are estimates.
 | utilization on the L-shaped core | starts at 46% | 45.9% planned, 47.4% placed, 49.7% final | release run |
 | line and branch coverage | 90% each | 99.25% lines, 98.64% branches | sign-off coverage, release run |
 | static IR drop | 2% per rail, 6 mW a macro, fed at the met5 strap ends on the outline | 0.22% on VDD (3.98 mV), 0.21% on VSS (3.75 mV), at 134.1 mW of the workload (estimates: the SRAM power is the 6 mW figure) | sign-off ir and power, release run |
-| estimated against extracted wire delay | within 10% over the 500 worst paths | global-route estimate -4.6% (met); placement estimate +60.5% (miss; +12.7% at the nearest, trial run of 9dff705) | `checks/correlation_wire_delay.py`, release run |
+| estimated against extracted wire delay | within 10% over the 500 worst paths | global-route estimate -4.6% (met); placement estimate +60.5% (miss; -10.7% at the nearest, trial run of fdfe941) | `checks/correlation_wire_delay.py`, release run |
 | global-route WNS against extracted | within 0.3 ns | +0.695 against +0.980 ns: 0.285 ns apart (met) | `checks/correlation_wns.py`, release run |
 | endpoints that meet their CTS margin | none misses after extraction | none | `checks/correlation_margin.py`, release run |
 | DRC and LVS | the kit's decks, unchanged | DRC clean, LVS matched | sign-off drc and lvs, release run |
 | antennas | none | none | sign-off antenna, release run |
 | slew, capacitance and fanout | the kit's and the SDC's limits | no miss at any corner in either mode | sign-off electrical, release run |
-| route stage | one detailed route and at most one small diode round | 27 min routing and 11 min for one diode round at eight threads, 0 markers | release run |
-| release run | `make signoff` in one go, under four hours | 2 h 18 min from a clean clone | release run |
+| route stage | one detailed route and at most one small diode round | 28 min routing and 12 min for one diode round at eight threads, 0 markers | release run |
+| release run | `make signoff` in one go, under four hours | 2 h 21 min from a clean clone | release run |
 | sign-off | SIGNOFF PASS | `SIGNOFF PASS rvc_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` in `make signoff` | release run |
 
 Run records are in `runs/`, with the table of runs in `runs/index.rst`.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit f9a18cf, judged by one `make signoff` in a clean clone with an empty
-HOME, which took 2 h 18 min of wall time and ended with exit status 2 after `SIGNOFF PASS`,
+Release 1.4 is commit 264114c, judged by one `make signoff` in a clean clone with an empty
+HOME, which took 2 h 21 min of wall time and ended with exit status 2 after `SIGNOFF PASS`,
 because the correlation check failed on the placement estimate (run record *Release runs*).
-It is **not signed off** while that target is missed. The later commits on the main line
-change only documents, run records and the Makefile's `layer-rc-fit` target, which no stage
-runs.
+It is **not signed off** while that target is missed. Its flow commits since release 1.3
+(f9a18cf) mend review items without changing a command, and its databases are release 1.3's.
+The later commits on the main line change documents, run records and the layer RC fit
+(`make layer-rc-fit`), which no stage runs.
 
 The hand-off views are built by `make views` into `build/flow/views`: the GDS, the abstract
 LEF with the L-shaped outline, Liberty at the slow, typical and fast corners, the netlist with
@@ -69,9 +73,9 @@ and without power pins, SPEF at each corner and the SDC of each mode. Each view 
 the tool that consumes it, and `make views` fails on an error there. Chip integration is
 described in *rvc_slice integration*, whose figures are this release's.
 
-Closed in this release: the global-route WNS and the global-route estimate of wire delay on the
-same run as `SIGNOFF PASS`, and every SRAM clock pin within 150 ps at the slow corner. Release
-1.2 (commit 33f34f6) closed a whole `signoff` run that passes in one `make signoff`, release 1.1
+Release 1.4 closes no new target. Release 1.3 (commit f9a18cf) closed the global-route WNS and
+the global-route estimate of wire delay on the same run as `SIGNOFF PASS`, and every SRAM clock
+pin within 150 ps at the slow corner. Release 1.2 (commit 33f34f6) closed a whole `signoff` run that passes in one `make signoff`, release 1.1
 (commit 3b93d00) the last antenna net and the clock-tree skew budget at every corner, and
 release 1.0 (commit f423d7c) setup and hold in both modes at every corner, every slew,
 capacitance and fanout limit, the sign-off clock checks, DRC and LVS, IR drop, a route stage of
@@ -93,15 +97,18 @@ The flow commits since release 1.2, each judged by its own run:
 | 9dff705 (trial branch) | placement factor held at 1.25 | placement +12.7% (the nearest); `SIGNOFF FAIL` on one dout1 pin's capacitance and on the record; not taken |
 | 46c4925 | global-route factor refitted on a19a80f (1.063) | release run stopped after the clock trees for the next commit |
 | f9a18cf | only the nets to the SRAM pin buffers kept from repair, so that dout1 nets can be buffered | release 1.3 |
+| 8a3e9e5, 00607ba, 264114c | review items: one met4 figure for global routing, held SRAM nets collected once, one diode round and one limit parser shared by the stages, the layer RC's sources in its header | release 1.4, every database identical to release 1.3's |
+| fdfe941 (trial branch) | horizontal signal wires at met3's resistance before global routing | placement -10.7% (the nearest), global-route WNS 0.026 ns from extracted; `SIGNOFF FAIL` on the record alone; not taken until a record of its own and a release run |
 
 Every stage repeats exactly: the release runs of 813f7ad and a19a80f wrote byte-identical
 placed databases, and that of a19a80f the same tree, clock-tree and global-route databases as
-the trials that preceded it.
+the trials that preceded it, and the release run of 264114c wrote every database of f9a18cf's
+again.
 
-Open: the placement estimate of wire delay, which three calibrations have missed because one
-resistance per micron cannot follow both the met2 and the met3 and met4 runs of the worst paths
-and a new factor moves the placement that it is fitted on; a global-route WNS that is 0.285 ns
-from extracted against 0.3 ns, with little room; and two radars that move by different numbers
+Open: the placement estimate of wire delay, which four calibrations have missed because one
+resistance per micron of Steiner length cannot follow which long nets come out worst and on
+which layers they run, while new figures move the placement that they are fitted on; a global-route WNS that is 0.285 ns
+from extracted against 0.3 ns, with little room (0.026 ns on the trial fdfe941); and two radars that move by different numbers
 of rows (*rvc_slice specification*, section Open limitations).
 
 Release 1.2 is commit 33f34f6 (`SIGNOFF PASS` in one `make signoff`, 2 h 9 min, both
@@ -127,7 +134,7 @@ and scan targets. It also shifts a pattern through every scan chain of that data
 (`checks/scan_shift.py`), checks that no control output is unknown after reset, on the RTL and
 on the synthesized netlist (`checks/four_state.py`), and scrolls eight slice models of the
 reference model across slice borders (`checks/chip_scroll.sh`). It closes with a line
-`N passed, N failed`. On a clean clone with an empty HOME it took 835 s (commit 495ec2e:
+`N passed, N failed`. On a clean clone with an empty HOME it took 809 s (commit 264114c:
 8 passed, 0 failed).
 
 Other targets: `make synth`, `make synth-depths`, `make floorplan`, `make place`, `make cts`

@@ -670,3 +670,13 @@ typical-only model and are estimates.
      - DRC clean, 0 markers, 0 antenna nets
      - 531,630 (sign-off)
      - `release runs <release_runs.rst>`_
+   * - trial: ``make signoff`` with vertical signal wires at 1.55 times the fit as well, in a clone whose build began as a copy of fdfe941's, stopped during the views
+     - 028a8a5 (trial branch)
+     - final (6_final), no sign-off
+     - +1.250 (final stage)
+     - 0.000
+     - +0.043 (final stage)
+     - 0
+     - 0 markers, 0 antenna nets (ECO)
+     - not read
+     - `release runs <release_runs.rst>`_

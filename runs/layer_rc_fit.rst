@@ -580,8 +580,10 @@ capacitance left alone, was then run as a trial (commit fdfe941, run record *Rel
 On its own layout the placement estimate read -10.7%, the nearest of any run, and the
 global-route WNS came within 0.026 ns of extracted. That layout asks 1.702 for the vertical
 resistance against the 1.443 in use. ``flow/fit_worst_paths.py --horizontal-layer met3``
-(``make layer-rc-fit HORIZONTAL_LAYER=met3``) writes such a set. The committed set stays the
-one of release 1.4 until a run with its own record has passed.
+(``make layer-rc-fit HORIZONTAL_LAYER=met3``) writes such a set. A second trial with the
+vertical resistance at 1.55 (commit 028a8a5) read +17.6% at placement and -12.3% at global
+route on its own layout, whose worst paths had a third less wire delay. The committed set
+stays the one of release 1.4 until a run with its own record has passed.
 
 Not done
 --------

@@ -18,7 +18,7 @@ simulation, crossings and the record of figures. On the same final database the 
 checks met the global-route WNS target (+0.695 against +0.980 ns, 0.285 ns apart), the global-route estimate of wire delay
 (-4.6% of extracted over the 500 worst paths), the CTS margin and every clock pin within
 150 ps at every corner. The block is still **not signed off**, because the placement estimate
-of wire delay reads +60.5% of extracted against 10%. Four different calibrations of it have
+of wire delay reads +60.5% of extracted against 10%. Five different calibrations of it have
 missed, the nearest at -10.7% on a trial with horizontal wires at met3's resistance (run
 records *Layer RC fit and correlation scripts* and *Release runs*), and the miss stands in
 `signoff/pending` with its figures and cause. The RTL is frozen at commit 09e875b
@@ -98,14 +98,15 @@ The flow commits since release 1.2, each judged by its own run:
 | 46c4925 | global-route factor refitted on a19a80f (1.063) | release run stopped after the clock trees for the next commit |
 | f9a18cf | only the nets to the SRAM pin buffers kept from repair, so that dout1 nets can be buffered | release 1.3 |
 | 8a3e9e5, 00607ba, 264114c | review items: one met4 figure for global routing, held SRAM nets collected once, one diode round and one limit parser shared by the stages, the layer RC's sources in its header | release 1.4, every database identical to release 1.3's |
-| fdfe941 (trial branch) | horizontal signal wires at met3's resistance before global routing | placement -10.7% (the nearest), global-route WNS 0.026 ns from extracted; `SIGNOFF FAIL` on the record alone; not taken until a record of its own and a release run |
+| fdfe941 (trial branch) | horizontal signal wires at met3's resistance before global routing | placement -10.7% (the nearest), global-route WNS 0.026 ns from extracted; `SIGNOFF FAIL` on the record alone; not taken until a release run with a record of its own |
+| 028a8a5 (trial branch) | vertical signal wires at 1.55 times the fit as well | placement +17.6%, global-route wire delay -12.3%; stopped before sign-off; not taken |
 
 Every stage repeats exactly: the release runs of 813f7ad and a19a80f wrote byte-identical
 placed databases, and that of a19a80f the same tree, clock-tree and global-route databases as
 the trials that preceded it, and the release run of 264114c wrote every database of f9a18cf's
 again.
 
-Open: the placement estimate of wire delay, which four calibrations have missed because one
+Open: the placement estimate of wire delay, which five calibrations have missed because one
 resistance per micron of Steiner length cannot follow which long nets come out worst and on
 which layers they run, while new figures move the placement that they are fitted on; a global-route WNS that is 0.285 ns
 from extracted against 0.3 ns, with little room (0.026 ns on the trial fdfe941); and two radars that move by different numbers

@@ -11,7 +11,8 @@ sky130hd from SystemVerilog, through ORFS synthesis and the project's own OpenRO
 
 The release run of commit 264114c, one `make signoff` from a clean clone in 2 h 21 min (run
 record *Release runs*), ended with `SIGNOFF PASS rvc_slice: 29 passed`. Every database that it
-built is byte-identical to that of the release run of f9a18cf. Every `signoff` check
+built is byte-identical to that of the release run of f9a18cf, whose final database the picture
+above shows. Every `signoff` check
 passed on it, among them setup and hold in both modes at every corner, antennas, slew,
 capacitance and fanout, the clock tree, DRC, LVS, routing, IR drop, power, equivalence, gate
 simulation, crossings and the record of figures. On the same final database the project's own

@@ -116,7 +116,8 @@ route_factor, wire_factor = (track[-1][0] for track in points)
 route_final, wire_final = (track[-1][1] for track in points)
 
 how = "held at" if arguments.wire_factor else "by"
-header = (f"# Slow-corner met1 and met2 resistance scaled by {route_factor:.3f} and signal wire resistance\n"
+wire_kind = "vertical signal wire" if arguments.horizontal_layer else "signal wire"
+header = (f"# Slow-corner met1 and met2 resistance scaled by {route_factor:.3f} and {wire_kind} resistance\n"
           f"# {how} {wire_factor:.3f}, by flow/fit_worst_paths.py on the {arguments.paths} worst setup paths of\n"
           f"# {arguments.source or routed.name}\n")
 _, rest = scaled(route_factor, wire_factor).split("\n", 1)

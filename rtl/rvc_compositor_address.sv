@@ -40,7 +40,10 @@ module rvc_compositor_address (
     sof <= take_sof;
     column_counter <= take_next_cell ? memory_column + 8'd1 : memory_column;
     row_counter <= take_new_row ? memory_row + 5'd1 : memory_row;
-    read <= take_visible && (take_first || (take_next_cell && memory_column[1:0] == 2'd3));
+
+    // A chart_sof word starts a new row and may change the exposed cells,
+    // so the word on display is read again there, also in mid-word.
+    read <= take_visible && (take_first || take_sof || (take_next_cell && memory_column[1:0] == 2'd3));
   end
 
   // Offsets in effect. While the input stage holds the chart_sof word the

@@ -315,7 +315,9 @@ mapping is given in *rvc_slice specification*, section Mapping and word format, 
 of the ready in section Worst spoke stalls. After a core reset the write buffer accepts words
 but applies none until ``init_done``. It takes ``WBUF_DEPTH`` + 2 words (18 at the default
 depth of 16), in its FIFO and skid buffer, and the ready then stays low until the initial clear
-has ended.
+has ended. When an update with exposed cells applies before ``init_done``, the words accepted
+up to its mark move on to the dispatch register and the banks' holding registers, where they
+wait for the initial clear, so the buffer takes up to five more words.
 
 Chart and trail
 ---------------
@@ -457,9 +459,9 @@ whole word whatever its size.
 
 An ERROR response takes two cycles, first ``hreadyout`` low with ``hresp`` high, then both
 high, and the access has no effect. A transfer ends with ERROR when its size or alignment is
-illegal (table above), in which case the response follows the address phase at once, or when
-the core domain is in reset (section AHB access against a reset), in which case it follows one
-or more wait states with ``hresp`` low.
+illegal (table above), in which case the response follows the address phase at once, also
+while the core domain is in reset, or when the core domain is in reset (section AHB access
+against a reset), in which case it follows one or more wait states with ``hresp`` low.
 
 
 Registers
@@ -944,7 +946,8 @@ Port 0 and port 1
 -----------------
 
 Port 1 latches a read address at an edge, and the display uses the captured word for all its
-pixels on that line. A read-modify-write on port 0 reads at edge ``t`` and writes at ``t + 1``.
+pixels on that line. A ``chart_sof`` word starts a new line, so port 1 reads the word on display
+again there. A read-modify-write on port 0 reads at edge ``t`` and writes at ``t + 1``.
 
 .. list-table::
    :header-rows: 1
@@ -1023,7 +1026,8 @@ Register and palette writes against pixels in flight
    * - ``DECAY_x`` enable cleared
      - no new request. A running pass and a request already waiting complete.
    * - ``DECAY_PERIOD_x``
-     - takes effect no later than the next request
+     - a write applies to the period under way, so a period lowered below the units already
+       counted requests a pass within 66 cycles of the core edge that performs the write
    * - write to a counter while events are counted
      - events before the clear's core edge are cleared and events at that edge or after it
        are counted. That edge falls in the write's wait states, so an event between the
@@ -1103,7 +1107,8 @@ specification*, section Display addressing.
        the next ``chart_sof``
    * - ``chart_sof`` on a word without ``chart_sol``
      - the frame starts and the line counter restarts at that word, while the column counter
-       continues. ``LINE_ERRORS`` is not affected.
+       continues. ``LINE_ERRORS`` is not affected. Before the first ``chart_sol`` after a core
+       reset the column counter is undefined, and so are the radar cells shown.
    * - frame start at any line
      - the first pixel still meets the latency bound, since the pipeline uses no prefetch
 

@@ -186,8 +186,8 @@ The write buffer also keeps the order across a scroll. When the scroll unit appl
 that exposes cells, it sends a frame mark one cycle after that frame start. The buffer counts
 the words accepted up to and including the cycle of the mark as words before it, and reports
 when all of them have been dispatched or dropped. Words after the mark wait while the scroll
-unit holds them. From core reset until the initial clear is done, the buffer accepts words but
-dispatches none.
+unit holds them. From core reset until the initial clear is done, the buffer accepts words and
+dispatches only those before a frame mark, which wait in the banks' holding registers.
 
 
 Banks
@@ -260,13 +260,13 @@ unit sends none then.
 Port 1
 ------
 
-Port 1 serves the display. It reads only when the display moves to a new word, and the
-capture register loads at the edge after the macro latches the address and holds until the
-next read's capture. The read data then enters a three-entry read queue of its radar at the
-compositor, two edges after the read, whether the pipeline advances or not. With very short
-lines, reads of one bank can come one slot apart, so the capture register alone could not hold
-a word while the pipeline is stopped. The queue is also the retiming register between the far
-banks and the compositor.
+Port 1 serves the display. It reads only when the display moves to a new word, which a
+``chart_sof`` word inside the window also does. The capture register loads at the edge after the
+macro latches the address and holds until the next read's capture. The read data then enters a
+three-entry read queue of its radar at the compositor, two edges after the read, whether the
+pipeline advances or not. With very short lines, reads of one bank can come one slot apart, so
+the capture register alone could not hold a word while the pipeline is stopped. The queue is
+also the retiming register between the far banks and the compositor.
 
 The macro's read port returns undefined data when port 0 writes the same word at the edge
 where port 1 latches its address. At every write edge the bank therefore registers the word
@@ -643,10 +643,13 @@ Pipeline
 --------
 
 The pipeline has a fixed depth and advances on one registered enable, the ready of the output
-skid buffer, so it stops as a whole when the pixel stream is held. The chart and trail skid
-buffers take up the words in flight, so each ready and valid at a port comes from a register
-and no path runs from one port to another. Display reads return on a fixed schedule while the
-pipeline is stopped, and the read queues keep them.
+skid buffer, so it stops as a whole when the pixel stream is held. The enable is low from the
+edge at which a pixel enters the output skid buffer's second entry, which needs ``pix_ready``
+low with a pixel held, until that pixel moves on. Until then the pipeline advances and takes
+pairs, also while ``pix_ready`` is low. The chart and trail skid buffers take up the words in
+flight, so each ready and valid at a port comes from a register and no path runs from one port
+to another. Display reads return on a fixed schedule while the pipeline is stopped, and the read
+queues keep them.
 
 The table follows the first word of a line with every stream ready. Each row is the cycle in
 which that word's data sits in the register named, counted from the chart handshake.
@@ -1277,10 +1280,12 @@ buffering, repair and detailed placement, the clock trees (section Clock trees),
 in both modes, global routing with repair and diodes, decap and one detailed route with at most
 one diode round after it, a timing ECO against extracted parasitics, fill and the final views.
 
-Placement puts a buffer beside every SRAM input pin and every ``dout0`` pin. The macro's inputs
-carry only 0.06 um\ :sup:`2` of gate area each, so a long wire that ends on one breaks the
-antenna ratio, and ``dout0`` may drive 27.56 fF, which the merge, the copy registers and their
-wires exceeded. Repair at placement also buffers every net longer than 600 um, so that no long
+Placement puts a buffer beside every SRAM input pin and every ``dout0`` pin. The kit set-up's
+LEF gives each macro input 0.06 um\ :sup:`2` of gate area, a tenth of that of the input flop in
+the kit's netlist, so the antenna check errs on the safe side, and a long wire that ends on one
+breaks the ratio that it checks. A ``dout0`` pin may drive 27.56 fF, which the merge, the copy
+registers and their wires exceeded. Repair at placement also buffers every net longer than
+600 um, so that no long
 met2 or met3 wire ends on a small gate alone. Hold is repaired to a margin of 0.1 ns at the
 clock-tree and global-route stages, so that routing and extraction leave no endpoint below
 zero. Diodes go in on the global route, where the estimate of each net's antenna ratio, with a

@@ -205,6 +205,7 @@ module rvc_slice_tb;
     logic use_chart;
     logic use_trail;
     logic first_of_frame;
+    logic start_of_line;
     int   words;
   } line_request_t;
 
@@ -1099,9 +1100,23 @@ module rvc_slice_tb;
     request.use_chart = use_chart;
     request.use_trail = use_trail;
     request.first_of_frame = first_of_frame;
+    request.start_of_line = 1;
     request.words = line_words;
     line_requests.push_back(request);
     words_requested += line_words;
+  endfunction
+
+  // Words that continue the line, the first of them carrying chart_sof and trail_sof but not
+  // chart_sol
+  function automatic void queue_frame_start_in_line(input int words);
+    line_request_t request;
+    request.use_chart = 1;
+    request.use_trail = 1;
+    request.first_of_frame = 1;
+    request.start_of_line = 0;
+    request.words = words;
+    line_requests.push_back(request);
+    words_requested += words;
   endfunction
 
   function automatic void queue_line(input logic first_of_frame, input int line_words);
@@ -1117,7 +1132,7 @@ module rvc_slice_tb;
       words_requested -= request.words;
       for (int column = 0; column < request.words; column++) begin
         chart_item.data = random_chart();
-        chart_item.sol = (column == 0);
+        chart_item.sol = request.start_of_line && (column == 0);
         chart_item.sof = request.first_of_frame && (column == 0);
         trail_item.data = random_trail();
         trail_item.sof = request.first_of_frame && (column == 0);
@@ -1753,6 +1768,70 @@ module rvc_slice_tb;
     poll_enable = 0;
     wait_hclk(40);
     check_all_words();
+
+    // Frame starts in mid-word, from the reset values
+    frame_starts_in_word();
+  endtask
+
+  // Radar A half transparent with its level in red, radar B opaque with its level in green,
+  // and blue telling live from persistence, so that each pixel shows the levels of both radars
+  task automatic program_level_palettes();
+    logic [31:0] value;
+    for (int radar = 0; radar < 2; radar++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int level = 0; level < 16; level++) begin
+          if (radar == 0) value = {8'h80, 8'(level * 16 + 8), 8'h00, (kind == 0) ? 8'h00 : 8'hFF};
+          else value = {8'hFF, 8'h00, 8'(level * 16 + 8), (kind == 0) ? 8'h40 : 8'h80};
+          reg_write(REG_PALETTE + 12'((radar * 32 + kind * 16 + level) * 4), value);
+        end
+      end
+    end
+  endtask
+
+  // Full lines 0 to full_lines - 1, then 400 words of the next line with chart_sol on the
+  // first. The word at pixel 400 starts the frame without chart_sol, and 299 words follow.
+  // Pixel 400 is cell 2 of word column 22 (pixels 392 to 403), so the frame starts in
+  // mid-word, and the display must show the word of row 0 from there.
+  task automatic frame_start_in_word(input int full_lines, input logic clear_radar_a);
+    longint previous_start;
+    previous_start = frame_start_cycle;
+    queue_frame(full_lines);
+    queue_line(0, 400);
+    queue_frame_start_in_line(300);
+
+    // clear_all of radar A with its offsets unchanged, applied at the frame start in mid-word,
+    // not at line 0
+    if (clear_radar_a) begin
+      while (frame_start_cycle == previous_start) wait_cycles(16);
+      scroll_update(0, 19'h4_0000);
+    end
+    wait_display_done();
+    if (streams.scroll[0].pending || streams.scroll_posts[0].size() > 0) fail("bench timing: the SCROLL_A update missed the frame start in mid-word");
+  endtask
+
+  task automatic frame_starts_in_word();
+    start_up();
+    program_level_palettes();
+
+    // Radar A level by word column, radar B level by memory row
+    for (int row = 0; row < 32; row++) begin
+      for (int word_column = 0; word_column < 64; word_column++) begin
+        spoke_queue[0].push_back(make_spoke(row, word_column, 4'hF, {4{4'(1 + word_column % 15)}}));
+        spoke_queue[1].push_back(make_spoke(row, word_column, 4'hF, {4{4'(1 + row % 15)}}));
+      end
+    end
+    wait_spokes_done(200);
+
+    // From display row 3 to row 0 in word column 22, where radar A has one level in both rows
+    frame_start_in_word(9, 0);
+
+    // From line 97, which shows no radar, so port 1 has read nothing since line 95
+    frame_start_in_word(97, 0);
+
+    // Every cell exposed at the frame start, so the word shows level zero from pixel 400. This
+    // case comes last because it empties radar A.
+    frame_start_in_word(9, 1);
+    check_counters();
   endtask
 
   task automatic test_regs();

@@ -1521,13 +1521,13 @@ module rvc_slice_tb;
     wait_spokes_done(200);
 
     // Column and row moves with clears
-    scroll_update(0, {3'b000, 5'd0, 8'd4});
-    scroll_update(1, {3'b000, 5'd1, 8'd0});
+    scroll_update(0, {3'b000, 3'b000, 5'd0, 8'd4});
+    scroll_update(1, {3'b000, 3'b000, 5'd1, 8'd0});
     fast_frame(16);
     wait_display_done();
 
     // Full spoke FIFO at the frame start, words aimed at the columns about to be exposed
-    scroll_update(0, {3'b000, 5'd0, 8'd12});
+    scroll_update(0, {3'b000, 3'b000, 5'd0, 8'd12});
     spoke_bank_mode[0] = 1;
     spoke_bank_choice[0] = 1;
     spoke_traffic[0] = 1;
@@ -1544,8 +1544,8 @@ module rvc_slice_tb;
     spoke_defaults();
 
     // Large move with its clear still running in line 0
-    scroll_update(0, {3'b000, 5'd0, 8'd152});
-    scroll_update(1, {3'b000, 5'd18, 8'd0});
+    scroll_update(0, {3'b000, 3'b000, 5'd0, 8'd152});
+    scroll_update(1, {3'b000, 3'b000, 5'd18, 8'd0});
     queue_spokes(0, 40);
     queue_spokes(1, 40);
     fast_frame(16);
@@ -1558,8 +1558,8 @@ module rvc_slice_tb;
     wait_display_done();
 
     // Direction bits
-    scroll_update(0, {3'b001, 5'd0, 8'd139});
-    scroll_update(1, {3'b010, 5'd16, 8'd0});
+    scroll_update(0, {3'b001, 3'b000, 5'd0, 8'd139});
+    scroll_update(1, {3'b010, 3'b000, 5'd16, 8'd0});
     fast_frame(16);
     wait_display_done();
     queue_spokes(0, 500);
@@ -1567,8 +1567,8 @@ module rvc_slice_tb;
     wait_spokes_done(200);
 
     // Both axes backwards, and clear_all
-    scroll_update(0, {3'b011, 5'd20, 8'd200});
-    scroll_update(1, {3'b100, 5'd16, 8'd0});
+    scroll_update(0, {3'b011, 3'b000, 5'd20, 8'd200});
+    scroll_update(1, {3'b100, 3'b000, 5'd16, 8'd0});
     fast_frame(16);
     wait_display_done();
     queue_spokes(0, 400);
@@ -1582,7 +1582,7 @@ module rvc_slice_tb;
       end
     end
     wait_spokes_done(200);
-    scroll_update(1, {3'b000, 5'd16, 8'd8});
+    scroll_update(1, {3'b000, 3'b000, 5'd16, 8'd8});
     check_all_words();
 
     // A core reset after partial clears of both radars, with a frame under way during the
@@ -1659,7 +1659,7 @@ module rvc_slice_tb;
       for (int radar = 0; radar < 2; radar++) begin
         new_column = 8'(int'(streams.scroll[radar].column_offset) + column_step[round][radar]);
         new_row = 5'(int'(streams.scroll[radar].row_offset) + row_step[round][radar]);
-        update[radar] = {1'b0, row_step[round][radar] < 0, column_step[round][radar] < 0, new_row, new_column};
+        update[radar] = {1'b0, row_step[round][radar] < 0, column_step[round][radar] < 0, 3'b000, new_row, new_column};
         converter_exposure[radar] = exposure_of(streams.scroll[radar].column_offset, streams.scroll[radar].row_offset, update[radar]);
         update_write_cycle[radar] = rvc_scoreboard_pkg::FOREVER;
         late_old_words[radar] = 0;
@@ -1725,7 +1725,7 @@ module rvc_slice_tb;
 
     // Level zero in every word of every bank after the initial clear, before any spoke word.
     // The radar B column offset of 4 starts each line in its bank 1 columns.
-    scroll_update(1, {3'b000, 5'd0, 8'd4});
+    scroll_update(1, {3'b000, 3'b000, 5'd0, 8'd4});
     check_all_words();
     queue_spokes(0, 3000);
     queue_spokes(1, 3000);
@@ -1754,7 +1754,7 @@ module rvc_slice_tb;
     wait_hclk(20);
     reg_write(REG_DECAY_PERIOD_B, 32'h0);
     reg_write(REG_DECAY_B, 32'h0000_0121);
-    scroll_update(1, {3'b000, 5'd18, 8'd28});
+    scroll_update(1, {3'b000, 3'b000, 5'd18, 8'd28});
     while (!decay_busy_seen[1]) wait_cycles(16);
     fast_frame(12);
     spoke_traffic[1] = 1;
@@ -2031,14 +2031,14 @@ module rvc_slice_tb;
     pix_stall_percent = 30;
     queue_spokes(0, 800);
     queue_spokes(1, 800);
-    scroll_update(0, {3'b000, 5'd3, 8'd9});
+    scroll_update(0, {3'b000, 3'b000, 5'd3, 8'd9});
     fast_frame(32);
     spoke_traffic[0] = 1;
     spoke_traffic[1] = 1;
     while (chart_words_pending() > 4 * WINDOW_PIXELS) wait_cycles(256);
     wait_spokes_done(0);
     wait_display_done();
-    scroll_update(1, {3'b011, 5'd30, 8'd250});
+    scroll_update(1, {3'b011, 3'b000, 5'd30, 8'd250});
     reg_write(REG_WINDOW_X, 32'd200);
     for (int line = 0; line < 6; line++) queue_line(line == 0, LINE_WORDS);
     wait_display_done();

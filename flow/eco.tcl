@@ -361,15 +361,11 @@ if {[dict size $changed] > 0} {
     set rewired_by_route [rewired_nets $changed]
 }
 
-# Diodes where antennas remain, one round. On the release run of 872e931 it
-# left u_bank_0/stored_word[31] at a side-area ratio of 406 against 400 on
-# met1.
+# Antennas left by the route, mended below by diodes in free sites beside
+# the gates, without repair_antennas. On the release run of 269846b its round
+# here put 55 diodes into the routed block, and the route after it began at
+# 1,689 violations and stopped with three pins of net7246 cut off (DRT-0206).
 set antennas_before_diodes [check_antennas]
-set diode_rounds 0
-if {$antennas_before_diodes > 0} {
-    diode_round $drc_report
-    incr diode_rounds
-}
 
 # Gate pins over a ratio by net, from a check_antennas report
 proc violating_pins {file} {
@@ -625,7 +621,6 @@ puts $report "unchanged_nets_rewired_by_route $rewired_by_route"
 puts $report "antenna_violations_before_diodes $antennas_before_diodes"
 puts $report "nets_with_new_diodes [dict size $diode_nets]"
 puts $report "unchanged_nets_rewired $rewired"
-puts $report "diode_rounds $diode_rounds"
 puts $report "diodes_beside_gates [llength $diodes_beside_gates]"
 puts $report "buffers_beside_gates [llength $antenna_buffers]"
 puts $report "beside_gate_rounds $beside_rounds"

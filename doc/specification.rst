@@ -1304,9 +1304,11 @@ because the macro cannot be sized and a ``dout1`` net over its 27.56 fF limit ne
 there. The ECO then repairs against the extracted parasitics. A driver whose net is still over
 a slew or capacitance limit gets the smallest larger size that leaves the net within 1.2 ns.
 Setup is repaired to a margin of 0.1 ns and hold to 0.03 ns, because the nets that the ECO
-edits are timed on an estimate until they are routed again. One diode round follows its route.
-Where a net is still over an antenna ratio after it, every gate on the net gets a diode in the
-nearest free sites and the net is routed again. A gate that is still over after its own diode
+edits are timed on an estimate until they are routed again. Where a net is over an antenna
+ratio after the ECO's route, every gate on the net gets a diode in the nearest free sites and
+the net is routed again. The ECO does not use ``repair_antennas``, whose diodes went into the
+routed block wherever its legalizer put them, so that the route after it had to repair the
+wires around them. A gate that is still over after its own diode
 gets a ``buf_8`` beside it, whose input takes the long run with 5.9 times the gate area of a
 small gate's input. The final stage and the ECO extract with the
 kit's OpenRCX calibre rules, max for the slow corner and min for the fast one, as sign-off

@@ -361,11 +361,6 @@ if {[dict size $changed] > 0} {
     set rewired_by_route [rewired_nets $changed]
 }
 
-# Antennas left by the route, mended below by diodes in free sites beside
-# the gates, without repair_antennas. On the release run of 269846b its round
-# here put 55 diodes into the routed block, and the route after it began at
-# 1,689 violations and stopped with three pins of net7246 cut off (DRT-0206).
-set antennas_before_diodes [check_antennas]
 
 # Gate pins over a ratio by net, from a check_antennas report
 proc violating_pins {file} {
@@ -529,6 +524,39 @@ set diodes_beside_gates {}
 set antenna_buffers {}
 set beside_pins [dict create]
 set beside_rounds 0
+
+# Antennas left by the route: one diode in the nearest free sites beside each
+# gate pin over a ratio, without repair_antennas. On the release run of
+# 269846b its round here put 55 diodes into the routed block, and the route
+# after it began at 1,689 violations and stopped with three pins of net7246
+# cut off (DRT-0206). Diodes beside every gate of a net, at once, took 105
+# into one net and the route began at 5,501 violations.
+set antennas_before_diodes [check_antennas -report_file $reports/eco_antennas_route.txt]
+if {$antennas_before_diodes > 0} {
+    row_occupancy
+    global_route -start_incremental
+    dict for {net_name pins} [violating_pins $reports/eco_antennas_route.txt] {
+        set net [[block] findNet $net_name]
+        foreach pin $pins {
+            if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+                stage_fail "antenna report pin $pin has no instance"
+            }
+            set iterm [[[block] findInst $inst_name] findITerm $term_name]
+            set name [unused_name antenna_beside]
+            set distance [place_beside $iterm sky130_fd_sc_hd__diode_2 $name]
+            if {$distance eq {}} {
+                puts "eco: no free site for a diode beside $pin"
+                continue
+            }
+            [[[block] findInst $name] findITerm DIODE] connect $net
+            lappend diodes_beside_gates [list $name $pin $net_name $distance]
+        }
+    }
+    global_connect
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $drc_report -verbose 1
+}
+
 while {[check_antennas -report_file $reports/eco_antennas_left.txt] > 0 && $beside_rounds < 3} {
     incr beside_rounds
     set violations [violating_pins $reports/eco_antennas_left.txt]

@@ -1304,13 +1304,13 @@ because the macro cannot be sized and a ``dout1`` net over its 27.56 fF limit ne
 there. The ECO then repairs against the extracted parasitics. A driver whose net is still over
 a slew or capacitance limit gets the smallest larger size that leaves the net within 1.2 ns.
 Setup is repaired to a margin of 0.1 ns and hold to 0.03 ns, because the nets that the ECO
-edits are timed on an estimate until they are routed again. Where a net is over an antenna
-ratio after the ECO's route, every gate on the net gets a diode in the nearest free sites and
-the net is routed again. The ECO does not use ``repair_antennas``, whose diodes went into the
-routed block wherever its legalizer put them, so that the route after it had to repair the
-wires around them. A gate that is still over after its own diode
-gets a ``buf_8`` beside it, whose input takes the long run with 5.9 times the gate area of a
-small gate's input. The final stage and the ECO extract with the
+edits are timed on an estimate until they are routed again. After the ECO's route, each
+gate pin over an antenna ratio gets one diode in the nearest free sites, which the router joins
+to the net's wires. Where a net is still over a ratio, every gate on the net gets a diode beside
+it and the net is routed again, and a gate that is still over after its own diode gets a
+``buf_8`` beside it, whose input takes the long run with 5.9 times the gate area of a small
+gate's input. The ECO does not use ``repair_antennas``, which put its diodes wherever its
+legalizer found room and left the router more violations to clear around them. The final stage and the ECO extract with the
 kit's OpenRCX calibre rules, max for the slow corner and min for the fast one, as sign-off
 does. The layer RC used before extraction (``flow/layer_rc.tcl``) is fitted to that extraction
 on this block's first routed database (section Stage margins). Its slow-corner resistance is

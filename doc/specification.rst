@@ -75,8 +75,8 @@ rounds, before its ECO, judged by a whole sign-off run (run *First full pass*).
      - 16
      - sign-off bench, first full pass
    * - cells at synthesis, ``WBUF_DEPTH`` 16
-     - 48,772
-     - frozen netlist, commit 09e875b
+     - 48,820
+     - release run of commit 269846b
    * - placed cells, before the clock tree and hold buffers
      - 50,196
      - placement, commit a1ecc90
@@ -932,8 +932,9 @@ requirements, so that figure is out of reach at every allowed depth. ``WBUF_DEPT
 therefore 16, the nearest, and the planned size is corrected to the real figure, about 46,600
 placed cells before the clock tree and hold buffers (46,622 in the first placement, commit
 05db569). Nothing is added to reach a size. The bank's display bypass (section Port 1) later
-added registered copies and a second merge to each bank, and the frozen netlist (commit
-09e875b) has 48,772 cells, 7,761 flip-flops and 368,350 um\ :sup:`2`, placed as 50,196 cells.
+added registered copies and a second merge to each bank. The netlist of the present RTL
+(commit 269846b) has 48,820 cells, 7,761 flip-flops and 368,222 um\ :sup:`2`, placed as 51,743
+cells with the placement buffers.
 
 The sign-off limits hold the cell count to at most 74,000, a ceiling of twice the 37,000
 placed cells of the requirements, which the frozen netlist is well within.
@@ -1353,10 +1354,14 @@ described in section Read timing.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 09e875b, the last change being the bank's display bypass, which
-the first global route asked for (section Read timing). The outline was fixed at the same
-point (section Outline). From here on an RTL change needs a reason from a report, a review or a
-failing test, and it is recorded with that reason.
+The RTL was frozen at commit 09e875b, the last change then being the bank's display bypass,
+which the first global route asked for (section Read timing). The outline was fixed at the same
+point (section Outline). From there on an RTL change needs a reason from a report, a review or
+a failing test, and it is recorded with that reason. One change has been made since, at commit
+269846b: a ``chart_sof`` word inside the window issues a port-1 read (section Port 1), because
+a frame start in mid-word showed the word captured before it for the rest of that word (run
+record *Bench mutants*, section Frame start in mid-word). The block was laid out again from
+it with the outline unchanged.
 
 
 Stage margins

@@ -7,9 +7,9 @@ converter in the notch at its northeast corner. This document gives the chip tea
 to place, connect, clock, reset, power and test a slice. What is seen at the ports is specified
 in *rvc_slice interface*, and the design behind it in *rvc_slice specification*.
 
-The slice is not signed off. The views and figures here come from the release run of commit
-f9a18cf, one ``make signoff`` in a clean clone, whose databases the release run of 264114c
-(release 1.4) built again byte for byte, and a figure from any other run names that run.
+The slice is not signed off. The views and figures here come from the ``make signoff`` of
+release 1.5 (commit b0fda6b), whose final database the runs of commits 269846b and 4d771ec
+built (run record *Release runs*), and a figure from any other run names that run.
 The whole sign-off of the release run passed, but the project's own correlation check failed on
 the same database on the placement estimate, and what is open is listed in section Open
 limitations.
@@ -116,45 +116,44 @@ a loaded net without parasitics. The release run gave these figures (``make view
    * - func
      - slow
      - ``rvc_slice.v``
-     - +0.980
-     - +0.352
+     - +0.611
+     - +0.273
      - 0
    * - func
      - typical
      - ``rvc_slice_power.v``
-     - +3.374
-     - +0.134
+     - +3.741
+     - +0.105
      - 0
    * - func
      - fast
      - ``rvc_slice.v``
-     - +4.275
-     - +0.047
+     - +4.498
+     - +0.045
      - 0
    * - shift
      - slow
      - ``rvc_slice.v``
-     - +0.980
-     - +0.352
+     - +0.611
+     - +0.273
      - 0
    * - shift
      - typical
      - ``rvc_slice_power.v``
-     - +6.863
-     - +0.134
+     - +6.930
+     - +0.105
      - 0
    * - shift
      - fast
      - ``rvc_slice.v``
-     - +9.263
-     - +0.047
+     - +9.405
+     - +0.045
      - 0
 
-The sign-off of the release run found the same slacks: +0.980 ns of setup and +0.047 ns of hold. The worst setup endpoint at the slow
-corner is ``u_regs/u_core/read_data[8]``, the register file's read data on its way to the AHB
-bridge, and the next are the palette entries behind the held address decode
-(``u_regs/u_core/gen_entry[32].entry[13]`` and its neighbours, +1.02 ns). In shift mode the
-worst setup slack at the slow corner is the same, +0.980 ns.
+The sign-off of the release run found the same slacks: +0.611 ns of setup and +0.045 ns of
+hold. The worst setup endpoint at the slow corner is ``u_regs/u_core/gen_entry[23].entry[18]``,
+a palette entry behind the held address decode, from ``u_regs/u_slave/held_word[1]``. In shift
+mode the worst setup slack at the slow corner is the same, +0.611 ns.
 
 The 28 drivers without a load have no net in the parasitics and are only counted. They are
 unused tie outputs, buffers on a tie output that drive nothing, and ``htrans[0]``, which the
@@ -287,18 +286,18 @@ trees have these cells (``build/flow/reports/clock_tree.txt``).
      - Branch buffers
      - Leaf buffers
    * - ``core_clk``
-     - 395 in 5 regions, 32 trunk buffers
-     - 119 (549)
+     - 427 in 5 regions, 31 trunk buffers
+     - 119 (541)
      - 169
      - 1,342, 16 of them one for each SRAM clock pin
    * - ``hclk``
-     - 5 in 3 regions, 17 trunk buffers
-     - 2 (8)
+     - 5 in 3 regions, 14 trunk buffers
+     - 2 (7)
      - 1
-     - 17
+     - 15
 
-The balancing added 202 ``clkbuf_4`` stages at 195 inputs of both trees, and a second pass on
-the rerouted tree 81 more at 79 inputs.
+The balancing added 223 ``clkbuf_4`` stages at 209 inputs of both trees, and a second pass on
+the rerouted tree 97 more at 97 inputs.
 
 The port budgets count from the mean clock arrival at the slice's registers on port paths, so the
 chip's registers that exchange data with a slice should be clocked at that mean arrival. The
@@ -320,33 +319,33 @@ no derates and an ideal edge at the port, as the Liberty models see the tree (``
      - least
      - greatest
    * - slow
-     - 5.146
-     - 4.898
-     - 5.431
-     - 3.003
-     - 2.913
-     - 3.129
+     - 4.978
+     - 4.797
+     - 5.344
+     - 2.804
+     - 2.676
+     - 3.008
    * - typical
-     - 2.869
-     - 2.723
-     - 3.023
-     - 1.647
-     - 1.609
-     - 1.718
+     - 2.779
+     - 2.676
+     - 2.983
+     - 1.537
+     - 1.458
+     - 1.651
    * - fast
-     - 1.917
-     - 1.817
-     - 2.015
-     - 1.101
-     - 1.084
-     - 1.140
+     - 1.858
+     - 1.790
+     - 1.985
+     - 1.027
+     - 0.972
+     - 1.097
 
 Sign-off holds the registers on port paths within 0.5 ns of their mean arrival on ``core_clk``
 and within 0.6 ns on ``hclk`` in functional mode, with the 5% derate and the ``buf_2`` driver of
 the constraints. In the release run both clocks stay within these limits at every corner. The
-widest spread is at the slow corner, 0.336 ns on ``core_clk``
-(``u_spoke_b/u_skid/skid_data[25]``, early) and 0.117 ns on ``hclk``
-(``u_regs/u_slave/held_wdata[7]``, late).
+widest spread is at the slow corner, 0.308 ns on ``core_clk``
+(``u_spoke_b/u_skid/skid_data[21]``, early) and 0.215 ns on ``hclk``
+(``u_regs/u_slave/held_wdata[29]``, late).
 
 
 Resets
@@ -420,8 +419,8 @@ anywhere else. The feed points of the static drop check are generated from the g
      - y 24.48 to 1,234.88 um
 
 Fed at all 180 ``VDD`` and 182 ``VSS`` strap ends, the slice's own static drop in the sign-off
-of the release run was 0.22% on ``VDD`` (3.98 mV, at bank 4) and 0.21% on ``VSS`` (3.75 mV, at
-bank 6), at the workload's 134.1 mW. These are estimates, since the SRAM power rests on 6 mW a
+of the release run was 0.22% on ``VDD`` (4.00 mV, at bank 4) and 0.21% on ``VSS`` (3.78 mV, at
+bank 6), at the workload's 134.7 mW. These are estimates, since the SRAM power rests on 6 mW a
 macro and the SRAM's typical view. The drop limit of 2% a rail is the slice's share. The drop of
 the chip's grid up to the strap ends adds to the slice's own, so the chip's budget for its grid
 is what the chip's total allows less the slice's share.
@@ -500,14 +499,14 @@ The project's own correlation check on the same database failed on one of its fi
      - Figures
    * - global-route estimate of wire delay
      - pass
-     - -4.6% of extracted over the 500 worst setup paths (0.3237 against 0.3394 ns a path),
+     - -5.7% of extracted over the 500 worst setup paths (0.1762 against 0.1868 ns a path),
        against 10%
    * - placement estimate of wire delay
      - fail
-     - +60.5% of extracted over the same paths (0.5449 against 0.3394 ns a path), against 10%
+     - +52.9% of extracted over the same paths (0.2857 against 0.1868 ns a path), against 10%
    * - global-route WNS
      - pass
-     - +0.695 ns against +0.980 ns extracted, 0.285 ns apart against 0.3 ns
+     - +0.681 ns against +0.611 ns extracted, 0.070 ns apart against 0.3 ns
 
 The miss is listed in ``signoff/pending`` with its cause. The clock-tree skew budgets, the clock
 pins within 150 ps at every corner and the CTS margin are met.

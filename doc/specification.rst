@@ -1171,8 +1171,8 @@ to the next, have a clock-to-output delay of about 0.17 ns, so we hold the skew 
 0.5 ns of their mean arrival at every corner, which sign-off checks, and every register and
 SRAM clock pin within 150 ps of slew at every corner, which ``make clock-report`` checks.
 
-On the final database of the release run of commit f9a18cf the trees have these figures
-(``make clock-report``). Every figure is within its budget.
+On the final database of release 1.5 (commit b0fda6b) the trees have these figures (``make
+clock-report``). Every figure is within its budget.
 
 .. list-table::
    :header-rows: 1
@@ -1183,17 +1183,17 @@ On the final database of the release run of commit f9a18cf the trees have these 
      - tt_025C_1v80
      - ff_n40C_1v95
    * - mean insertion delay (ns)
-     - 5.635 / 3.298
-     - 3.175 / 1.830
-     - 1.879 / 1.093
+     - 5.499 / 3.067
+     - 3.105 / 1.700
+     - 1.835 / 1.015
    * - skew over all registers (ps)
-     - 777 / 227 (budget 800)
-     - 408 / 164 (budget 600)
-     - 248 / 53 (budget 350)
+     - 778 / 379 (budget 800)
+     - 440 / 237 (budget 600)
+     - 258 / 128 (budget 350)
    * - port registers off their mean (ps)
-     - 299 / 132
-     - 174 / 112
-     - 94 / 36
+     - 384 / 214
+     - 215 / 138
+     - 121 / 67
    * - clock pins over 150 ps
      - 0 of 7,777
      - 0 of 7,777

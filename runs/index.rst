@@ -680,3 +680,43 @@ typical-only model and are estimates.
      - 0 markers, 0 antenna nets (ECO)
      - not read
      - `release runs <release_runs.rst>`_
+   * - release run: one ``make signoff``, clean clone, RTL of release 1.5; stopped in the ECO by ``DRT-0206`` after 1 h 14 min
+     - 269846b
+     - ECO (stopped)
+     - +0.602 (ECO, extracted, before repair)
+     - 0.000
+     - +0.045 (ECO, before repair)
+     - 0
+     - 0 markers after the route, 12 antenna nets
+     - not read
+     - `release runs <release_runs.rst>`_
+   * - ``make signoff`` again in the same clone, ECO with a diode beside every gate of each antenna net; stopped in sign-off
+     - 58d0c14
+     - final (6_final), sign-off not ended
+     - +0.680 (final stage)
+     - 0.000
+     - +0.046 (final stage)
+     - 0
+     - 2 antenna nets, 172 pins over slew or capacitance limits
+     - not read
+     - `release runs <release_runs.rst>`_
+   * - trial: ``make signoff`` in a copy of 269846b's build at its path, one diode beside each pin over a ratio and the net routed again; stopped after the ECO
+     - caa844a (trial branch)
+     - ECO (5_3_eco)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 antenna nets, 11 pins over slew or capacitance limits
+     - not read
+     - `release runs <release_runs.rst>`_
+   * - ``make signoff`` in a copy of 269846b's build at its path, one diode beside each pin over a ratio with the wires kept; the layout of release 1.5
+     - 4d771ec
+     - sign-off (record failed, as expected before the record was renewed)
+     - +0.611 (sign-off)
+     - 0.000
+     - +0.045 (sign-off)
+     - 0
+     - DRC clean, 0 markers, 0 antenna nets
+     - 531,930 (sign-off)
+     - `release runs <release_runs.rst>`_

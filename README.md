@@ -9,64 +9,67 @@ sky130hd from SystemVerilog, through ORFS synthesis and the project's own OpenRO
 
 ![Routed rvc_slice: radar A banks in the northwest arm, radar B banks in the southeast arm, the compositor in the southwest quarter, the notch at the northeast](doc/rvc_slice_routed.png)
 
-The release run of commit 264114c, one `make signoff` from a clean clone in 2 h 21 min (run
-record *Release runs*), ended with `SIGNOFF PASS rvc_slice: 29 passed`. Every database that it
-built is byte-identical to that of the release run of f9a18cf, whose final database the picture
-above shows. Every `signoff` check
-passed on it, among them setup and hold in both modes at every corner, antennas, slew,
-capacitance and fanout, the clock tree, DRC, LVS, routing, IR drop, power, equivalence, gate
-simulation, crossings and the record of figures. On the same final database the project's own
-checks met the global-route WNS target (+0.695 against +0.980 ns, 0.285 ns apart), the global-route estimate of wire delay
-(-4.6% of extracted over the 500 worst paths), the CTS margin and every clock pin within
-150 ps at every corner. The block is still **not signed off**, because the placement estimate
-of wire delay reads +60.5% of extracted against 10%. Five different calibrations of it have
-missed, the nearest at -10.7% on a trial with horizontal wires at met3's resistance (run
-records *Layer RC fit and correlation scripts* and *Release runs*), and the miss stands in
-`signoff/pending` with its figures and cause. The RTL is frozen at commit 09e875b
-and the outline with it.
+Release 1.5 is commit b0fda6b. Its `make signoff` ended with `SIGNOFF PASS rvc_slice: 29
+passed` (run record *Release runs*). The block was laid out by `make signoff` in a clean clone
+of commit 269846b, the RTL change below, up to the detailed route, and by `make signoff` of
+commit 4d771ec from its ECO on, in a copy of that clone at the same path. The `make signoff`
+of b0fda6b ran in a copy of that build and rebuilt no stage, because every stage's inputs were
+unchanged. Every `signoff` check passed on it, among them setup and hold in both modes at every
+corner, antennas, slew, capacitance and fanout, the clock tree, DRC, LVS, routing, IR drop,
+power, equivalence, gate simulation, crossings and the record of figures. On the same final
+database the project's own checks met the global-route WNS target (+0.681 against +0.611 ns
+extracted, 0.070 ns apart), the global-route estimate of wire delay (-5.7% of extracted over
+the 500 worst paths), the CTS margin and every clock pin within 150 ps at every corner. The
+block is still **not signed off**, because the placement estimate of wire delay reads +52.9%
+of extracted against 10%. Five different calibrations of it have missed, the nearest at -10.7%
+on a trial with horizontal wires at met3's resistance (run records *Layer RC fit and
+correlation scripts* and *Release runs*), and the miss stands in `signoff/pending` with its
+figures and cause. The RTL was last changed at commit 269846b, where a `chart_sof` word inside
+the radar window issues a port-1 read, and the outline is unchanged since the RTL freeze.
 
 ## Targets and results
 
-Figures are from the release run of commit 264114c unless a row names another run. Its final
-database is that of f9a18cf, byte for byte. Sign-off
-figures come from its whole `signoff` run, the correlation and clock figures from
-`checks/release.sh` on the same final database. Figures on paths through the SRAMs rest on
+Figures are from the final database of release 1.5 unless a row names another run. Sign-off
+figures come from the whole `signoff` run of its `make signoff`, the correlation and clock
+figures from `checks/release.sh` on the same final database. Figures on paths through the SRAMs rest on
 their typical-only model and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 13.333 ns, 0.4 ns uncertainty, 5% OCV | setup worst slack +0.980 ns (sign-off, every mode and corner) | release run |
-| hold, also at the fast corner | 50 ps uncertainty | worst slack +0.047 ns (sign-off) | release run |
+| core clock at ss_100C_1v60 | 13.333 ns, 0.4 ns uncertainty, 5% OCV | setup worst slack +0.611 ns (sign-off, every mode and corner) | release run |
+| hold, also at the fast corner | 50 ps uncertainty | worst slack +0.045 ns (sign-off) | release run |
 | shift mode, 40 ns | both clocks, scan enable and test mode set | setup and hold met at every corner (sign-off) | release run |
-| clock tree, sign-off | 150 ps clock-pin slew at typical; port registers within 500 ps of their mean (600 ps for hclk) | slew at most 84.1 ps; core_clk port registers 336 ps and hclk 117 ps off their mean at worst | release run, sign-off clocks |
-| clock tree, built for the slow corner | every clock pin within 150 ps at every corner; skew within 0.8 / 0.6 / 0.35 ns at slow / typical / fast | 0 of 7,777 clock pins over 150 ps at any corner; core_clk skew 777 / 408 / 248 ps, hclk 227 / 164 / 53 ps | `make clock-report`, release run |
+| clock tree, sign-off | 150 ps clock-pin slew at typical; port registers within 500 ps of their mean (600 ps for hclk) | slew at most 84.6 ps; core_clk port registers 308 ps and hclk 215 ps off their mean at worst | release run, sign-off clocks |
+| clock tree, built for the slow corner | every clock pin within 150 ps at every corner; skew within 0.8 / 0.6 / 0.35 ns at slow / typical / fast | 0 of 7,777 clock pins over 150 ps at any corner; core_clk skew 778 / 440 / 258 ps, hclk 379 / 237 / 128 ps | `make clock-report`, release run |
 | compositor throughput | 1,024 cycles a line | 1,024 (`FIGURE line_cycles`) | sign-off bench, release run |
 | first pixel after the line start | at most 17 cycles | 16 (`FIGURE first_pixel_cycles`) | sign-off bench, release run |
-| write-buffer depth | 16 to 48, nearest 37,000 placed cells | 16; 48,772 synthesized, 51,693 placed, 58,098 in the final database with diodes and decap | release run |
+| write-buffer depth | 16 to 48, nearest 37,000 placed cells | 16; 48,820 synthesized, 51,743 placed, 58,334 in the final database with diodes and decap | release run |
 | utilization on the L-shaped core | starts at 46% | 45.9% planned, 47.4% placed, 49.7% final | release run |
-| line and branch coverage | 90% each | 99.25% lines, 98.64% branches | sign-off coverage, release run |
-| static IR drop | 2% per rail, 6 mW a macro, fed at the met5 strap ends on the outline | 0.22% on VDD (3.98 mV), 0.21% on VSS (3.75 mV), at 134.1 mW of the workload (estimates: the SRAM power is the 6 mW figure) | sign-off ir and power, release run |
-| estimated against extracted wire delay | within 10% over the 500 worst paths | global-route estimate -4.6% (met); placement estimate +60.5% (miss; -10.7% at the nearest, trial run of fdfe941) | `checks/correlation_wire_delay.py`, release run |
-| global-route WNS against extracted | within 0.3 ns | +0.695 against +0.980 ns: 0.285 ns apart (met) | `checks/correlation_wns.py`, release run |
+| line and branch coverage | 90% each | 99.25% lines, 98.98% branches | sign-off coverage, release run |
+| static IR drop | 2% per rail, 6 mW a macro, fed at the met5 strap ends on the outline | 0.22% on VDD (4.00 mV), 0.21% on VSS (3.78 mV), at 134.7 mW of the workload (estimates: the SRAM power is the 6 mW figure) | sign-off ir and power, release run |
+| estimated against extracted wire delay | within 10% over the 500 worst paths | global-route estimate -5.7% (met); placement estimate +52.9% (miss; -10.7% at the nearest, trial run of fdfe941) | `checks/correlation_wire_delay.py`, release run |
+| global-route WNS against extracted | within 0.3 ns | +0.681 against +0.611 ns: 0.070 ns apart (met) | `checks/correlation_wns.py`, release run |
 | endpoints that meet their CTS margin | none misses after extraction | none | `checks/correlation_margin.py`, release run |
 | DRC and LVS | the kit's decks, unchanged | DRC clean, LVS matched | sign-off drc and lvs, release run |
 | antennas | none | none | sign-off antenna, release run |
 | slew, capacitance and fanout | the kit's and the SDC's limits | no miss at any corner in either mode | sign-off electrical, release run |
-| route stage | one detailed route and at most one small diode round | 28 min routing and 12 min for one diode round at eight threads, 0 markers | release run |
-| release run | `make signoff` in one go, under four hours | 2 h 21 min from a clean clone | release run |
+| route stage | one detailed route and at most one small diode round | 28 min routing and 11 min for one diode round at eight threads, 0 markers | clean-clone run of 269846b |
+| release run | `make signoff` in one go, under four hours | not in one go for this layout: 58 min from a clean clone of 269846b to the end of the detailed route, 36 min for 4d771ec's ECO and 37 min from its final stage to the end of its checks; the clean-clone run of 264114c took 2 h 21 min | run records *Release runs* |
 | sign-off | SIGNOFF PASS | `SIGNOFF PASS rvc_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` in `make signoff` | release run |
 
 Run records are in `runs/`, with the table of runs in `runs/index.rst`.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 264114c, judged by one `make signoff` in a clean clone with an empty
-HOME, which took 2 h 21 min of wall time and ended with exit status 2 after `SIGNOFF PASS`,
-because the correlation check failed on the placement estimate (run record *Release runs*).
-It is **not signed off** while that target is missed. Its flow commits since release 1.3
-(f9a18cf) mend review items without changing a command, and its databases are release 1.3's.
-The later commits on the main line change documents, run records and the layer RC fit
-(`make layer-rc-fit`), which no stage runs.
+The RTL of release 1.5 differs from that of release 1.4 (commit 264114c) in one term: a `chart_sof` word inside the radar window issues a port-1 read (commit 269846b), so that
+a frame start in mid-word shows the new row's word with its own level-zero and transparent
+decisions. The bench's display run covers it (run record *Bench mutants*). The block was laid
+out again from that RTL, as no ECO patch. The clean-clone run of 269846b stopped in its ECO,
+where the detailed route after `repair_antennas` ended with `DRT-0206` on a net that had no
+diode, and the ECO now mends antennas with diodes in free sites beside the gates (commit
+4d771ec). It is **not signed off** while the placement estimate of wire delay is missed. A
+`make signoff` of b0fda6b in a clean clone, which would rebuild every stage in one go, has not
+been run.
 
 The hand-off views are built by `make views` into `build/flow/views`: the GDS, the abstract
 LEF with the L-shaped outline, Liberty at the slow, typical and fast corners, the netlist with
@@ -74,7 +77,7 @@ and without power pins, SPEF at each corner and the SDC of each mode. Each view 
 the tool that consumes it, and `make views` fails on an error there. Chip integration is
 described in *rvc_slice integration*, whose figures are this release's.
 
-Release 1.4 closes no new target. Release 1.3 (commit f9a18cf) closed the global-route WNS and
+Release 1.5 closes no new target, and release 1.4 (commit 264114c) repeated release 1.3's databases. Release 1.3 (commit f9a18cf) closed the global-route WNS and
 the global-route estimate of wire delay on the same run as `SIGNOFF PASS`, and every SRAM clock
 pin within 150 ps at the slow corner. Release 1.2 (commit 33f34f6) closed a whole `signoff` run that passes in one `make signoff`, release 1.1
 (commit 3b93d00) the last antenna net and the clock-tree skew budget at every corner, and
@@ -101,6 +104,9 @@ The flow commits since release 1.2, each judged by its own run:
 | 8a3e9e5, 00607ba, 264114c | review items: one met4 figure for global routing, held SRAM nets collected once, one diode round and one limit parser shared by the stages, the layer RC's sources in its header | release 1.4, every database identical to release 1.3's |
 | fdfe941 (trial branch) | horizontal signal wires at met3's resistance before global routing | placement -10.7% (the nearest), global-route WNS 0.026 ns from extracted; `SIGNOFF FAIL` on the record alone; not taken until a release run with a record of its own |
 | 028a8a5 (trial branch) | vertical signal wires at 1.55 times the fit as well | placement +17.6%, global-route wire delay -12.3%; stopped before sign-off; not taken |
+| 58d0c14 | ECO antennas mended by diodes beside every gate of each net, without `repair_antennas` | on 269846b's route: 105 diodes on one net, routes from 5,501 violations, 2 antenna nets left after three rounds; stopped in sign-off |
+| caa844a (trial branch) | one diode beside each gate pin over a ratio, its net routed again | 0 antenna nets but 11 pins over slew or capacitance limits after the ECO; stopped; not taken |
+| 4d771ec | one diode beside each gate pin over a ratio with the wires kept, then every gate of a net still over | release 1.5: 0 antenna nets, 30 diodes and 3 buffers beside gates, 0 pins over limits |
 
 Every stage repeats exactly: the release runs of 813f7ad and a19a80f wrote byte-identical
 placed databases, and that of a19a80f the same tree, clock-tree and global-route databases as
@@ -109,9 +115,10 @@ again.
 
 Open: the placement estimate of wire delay, which five calibrations have missed because one
 resistance per micron of Steiner length cannot follow which long nets come out worst and on
-which layers they run, while new figures move the placement that they are fitted on; a global-route WNS that is 0.285 ns
-from extracted against 0.3 ns, with little room (0.026 ns on the trial fdfe941); and two radars that move by different numbers
-of rows (*rvc_slice specification*, section Open limitations).
+which layers they run, while new figures move the placement that they are fitted on; a
+`make signoff` of release 1.5 in one go from a clean clone; the three buffers beside gates that
+the ECO adds after its timing repair, which sign-off then timed with +0.611 ns; and two radars
+that move by different numbers of rows (*rvc_slice specification*, section Open limitations).
 
 Release 1.2 is commit 33f34f6 (`SIGNOFF PASS` in one `make signoff`, 2 h 9 min, both
 correlation targets missed).

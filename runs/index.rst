@@ -720,3 +720,13 @@ typical-only model and are estimates.
      - DRC clean, 0 markers, 0 antenna nets
      - 531,930 (sign-off)
      - `release runs <release_runs.rst>`_
+   * - release run: ``make signoff`` in a copy of 4d771ec's build at its path, every stage found unchanged, 29 min 32 s (release 1.5)
+     - b0fda6b
+     - sign-off
+     - +0.611 (sign-off)
+     - 0.000
+     - +0.045 (sign-off)
+     - 0
+     - DRC clean, 0 markers, 0 antenna nets
+     - 531,930 (sign-off)
+     - `release runs <release_runs.rst>`_

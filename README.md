@@ -10,7 +10,7 @@ sky130hd from SystemVerilog, through ORFS synthesis and the project's own OpenRO
 ![Routed rvc_slice: radar A banks in the northwest arm, radar B banks in the southeast arm, the compositor in the southwest quarter, the notch at the northeast](doc/rvc_slice_routed.png)
 
 Release 1.5 is commit b0fda6b. Its `make signoff` ended with `SIGNOFF PASS rvc_slice: 29
-passed` (run record *Release runs*). The block was laid out by `make signoff` in a clean clone
+passed` after 29 min 32 s (run record *Release runs*). The block was laid out by `make signoff` in a clean clone
 of commit 269846b, the RTL change below, up to the detailed route, and by `make signoff` of
 commit 4d771ec from its ECO on, in a copy of that clone at the same path. The `make signoff`
 of b0fda6b ran in a copy of that build and rebuilt no stage, because every stage's inputs were
@@ -55,7 +55,7 @@ their typical-only model and are estimates.
 | slew, capacitance and fanout | the kit's and the SDC's limits | no miss at any corner in either mode | sign-off electrical, release run |
 | route stage | one detailed route and at most one small diode round | 28 min routing and 11 min for one diode round at eight threads, 0 markers | clean-clone run of 269846b |
 | release run | `make signoff` in one go, under four hours | not in one go for this layout: 58 min from a clean clone of 269846b to the end of the detailed route, 36 min for 4d771ec's ECO and 37 min from its final stage to the end of its checks; the clean-clone run of 264114c took 2 h 21 min | run records *Release runs* |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS rvc_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` in `make signoff` | release run |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS rvc_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` in `make signoff` of b0fda6b | release run |
 
 Run records are in `runs/`, with the table of runs in `runs/index.rst`.
 
@@ -143,7 +143,7 @@ and scan targets. It also shifts a pattern through every scan chain of that data
 (`checks/scan_shift.py`), checks that no control output is unknown after reset, on the RTL and
 on the synthesized netlist (`checks/four_state.py`), and scrolls eight slice models of the
 reference model across slice borders (`checks/chip_scroll.sh`). It closes with a line
-`N passed, N failed`. On a clean clone with an empty HOME it took 809 s (commit 264114c:
+`N passed, N failed`. On a clean clone with an empty HOME it took 891 s (commit 7d1f2e1:
 8 passed, 0 failed).
 
 Other targets: `make synth`, `make synth-depths`, `make floorplan`, `make place`, `make cts`

@@ -730,3 +730,13 @@ typical-only model and are estimates.
      - DRC clean, 0 markers, 0 antenna nets
      - 531,930 (sign-off)
      - `release runs <release_runs.rst>`_
+   * - release run: one ``make signoff`` in one go, clean clone, 2 h 14 min, every database byte-identical to release 1.5's; record of release 1.4
+     - 96c3671
+     - sign-off (record failed, as expected at this commit)
+     - +0.611 (sign-off)
+     - 0.000
+     - +0.045 (sign-off)
+     - 0
+     - DRC clean, 0 markers, 0 antenna nets
+     - 531,930 (sign-off)
+     - `release runs <release_runs.rst>`_

@@ -54,7 +54,7 @@ their typical-only model and are estimates.
 | antennas | none | none | sign-off antenna, release run |
 | slew, capacitance and fanout | the kit's and the SDC's limits | no miss at any corner in either mode | sign-off electrical, release run |
 | route stage | one detailed route and at most one small diode round | 28 min routing and 11 min for one diode round at eight threads, 0 markers | clean-clone run of 269846b |
-| release run | `make signoff` in one go, under four hours | not in one go for this layout: 58 min from a clean clone of 269846b to the end of the detailed route, 36 min for 4d771ec's ECO and 37 min from its final stage to the end of its checks; the clean-clone run of 264114c took 2 h 21 min | run records *Release runs* |
+| release run | `make signoff` in one go, under four hours | 2 h 14 min from a clean clone of 96c3671 (release 1.5's flow and RTL, older record), byte-identical databases | run records *Release runs* |
 | sign-off | SIGNOFF PASS | `SIGNOFF PASS rvc_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` in `make signoff` of b0fda6b | release run |
 
 Run records are in `runs/`, with the table of runs in `runs/index.rst`.
@@ -68,8 +68,12 @@ out again from that RTL, as no ECO patch. The clean-clone run of 269846b stopped
 where the detailed route after `repair_antennas` ended with `DRT-0206` on a net that had no
 diode, and the ECO now mends antennas with diodes in free sites beside the gates (commit
 4d771ec). It is **not signed off** while the placement estimate of wire delay is missed. A
-`make signoff` of b0fda6b in a clean clone, which would rebuild every stage in one go, has not
-been run.
+`make signoff` of commit 96c3671, which has the flow and RTL of b0fda6b and still the record of
+release 1.4, in a clean clone with an empty HOME took 2 h 14 min in one go and rebuilt every
+database from synthesis to `6_final.odb` byte for byte (`cmp`; the SPEF differs in its date
+line and the GDS in 1,908 bytes, which were not read further). Its sign-off failed on the record
+alone, as expected at that commit. A clean-clone `make signoff` of b0fda6b itself has not been
+run.
 
 The hand-off views are built by `make views` into `build/flow/views`: the GDS, the abstract
 LEF with the L-shaped outline, Liberty at the slow, typical and fast corners, the netlist with
@@ -110,13 +114,13 @@ The flow commits since release 1.2, each judged by its own run:
 
 Every stage repeats exactly: the release runs of 813f7ad and a19a80f wrote byte-identical
 placed databases, and that of a19a80f the same tree, clock-tree and global-route databases as
-the trials that preceded it, and the release run of 264114c wrote every database of f9a18cf's
-again.
+the trials that preceded it, the release run of 264114c wrote every database of f9a18cf's
+again, and the clean-clone run of 96c3671 every database of release 1.5.
 
 Open: the placement estimate of wire delay, which five calibrations have missed because one
 resistance per micron of Steiner length cannot follow which long nets come out worst and on
 which layers they run, while new figures move the placement that they are fitted on; a
-`make signoff` of release 1.5 in one go from a clean clone; the three buffers beside gates that
+clean-clone `make signoff` of b0fda6b itself; the three buffers beside gates that
 the ECO adds after its timing repair, which sign-off then timed with +0.611 ns; and two radars
 that move by different numbers of rows (*rvc_slice specification*, section Open limitations).
 

@@ -75,7 +75,9 @@ endpoint by 0.7 ps.
      - fixed
      - Words accepted before the frame start are written before the clear, and later words
        wait for it.
-     - ``+test=scroll`` (offset change with a full spoke FIFO, against the model)
+     - ``+test=scroll`` (offset change with a full spoke FIFO, against the model, and updates
+       of both radars applied while the initial clear runs, with both write buffers full of
+       words on the exposed cells, then every bank word judged through a whole frame)
    * - 5
      - Offsets apply at the frame start and the clear only starts then, so line 0 shows exposed
        cells before they are cleared, up to 384 pixels after a 128-column move.

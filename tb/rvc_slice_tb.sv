@@ -1526,7 +1526,8 @@ module rvc_slice_tb;
     fast_frame(16);
     wait_display_done();
 
-    // Full spoke FIFO at the frame start, words aimed at the columns about to be exposed
+    // Full spoke FIFO at the frame start, every word in bank 1. The move exposes memory
+    // columns 4 to 11, so one word in 16 (word column 1) falls on exposed cells.
     scroll_update(0, {3'b000, 3'b000, 5'd0, 8'd12});
     spoke_bank_mode[0] = 1;
     spoke_bank_choice[0] = 1;
@@ -1589,6 +1590,61 @@ module rvc_slice_tb;
     // initial clear. The clear must still reach every cell, and every word must show level
     // zero before any spoke word.
     frame_during_initial_clear(CORE_RESET_CYCLES);
+    check_all_words();
+
+    update_during_initial_clear();
+  endtask
+
+  // Updates applied at a frame start while the initial clear runs, with both write buffers
+  // full of words aimed at the cells that they expose, each spoke word on a bank word of its
+  // own. The words accepted before the frame start have waited since the reset. They must be
+  // written before the scroll clear, which leaves their cells at level zero, and the later
+  // words after it, so that they keep their levels.
+  task automatic update_during_initial_clear();
+    logic [18:0] update [2];
+    logic [15:0] levels;
+    longint previous_start;
+    longint accepted_start [2];
+    longint accepted_before [2];
+    int row;
+    int word_column;
+    spoke_defaults();
+    core_reset(CORE_RESET_CYCLES);
+
+    // Radar A memory columns 0 to 7, radar B memory rows 0 to 3
+    update[0] = {3'b000, 3'b000, 5'd0, 8'd8};
+    update[1] = {3'b000, 3'b000, 5'd4, 8'd0};
+    for (int radar = 0; radar < 2; radar++) begin
+      accepted_start[radar] = spoke_accepted[radar];
+      for (int word = 0; word < 40; word++) begin
+        row = (radar == 0) ? word % 32 : word % 4;
+        word_column = (radar == 0) ? word / 32 : word / 4;
+        for (int cell_index = 0; cell_index < 4; cell_index++) levels[cell_index * 4 +: 4] = 4'(1 + $urandom_range(14));
+        spoke_queue[radar].push_back(make_spoke(row, word_column, 4'hF, levels));
+      end
+    end
+    wait_cycles(40);
+    scroll_update(0, update[0]);
+    scroll_update(1, update[1]);
+    wait_cycles(int'(rvc_stream_model::WRITE_MARGIN) + 4);
+
+    // The frame start, with the buffers full since the reset
+    previous_start = frame_start_cycle;
+    fast_frame(16);
+    while (frame_start_cycle == previous_start) wait_cycles(1);
+    for (int radar = 0; radar < 2; radar++) begin
+      accepted_before[radar] = spoke_accepted[radar] - accepted_start[radar];
+      if (accepted_before[radar] == 0) fail($sformatf("bench timing: radar %0d accepted no word before the frame start", radar));
+    end
+    wait_init();
+    if (judge.init_low < frame_start_cycle) fail("bench timing: no STATUS poll after the frame start saw init_done low");
+    note($sformatf("update during the initial clear: %0d and %0d words accepted before the frame start", accepted_before[0], accepted_before[1]));
+
+    // Past the masking of the exposed cells, every word judged
+    program_palettes(96, 200);
+    wait_spokes_done(200);
+    wait_display_done();
+    while (cycle < frame_start_cycle + rvc_stream_model::CLEAR_BOUND) wait_cycles(64);
     check_all_words();
   endtask
 

@@ -1488,9 +1488,20 @@ exposed cell holds a level in any bank state that the following frame leaves pos
 ``+break_rule`` the converter keeps sending old-offset words until ``scroll_x_pending`` falls,
 and both checks fail.
 
-All twelve runs passed at commit 03e6e3b (``signoff run signoff/rvc_slice.toml --only
-bench,coverage,mutants``), with 99.25% of lines and 98.64% of branches covered and every drawn
-mutant caught (30 of 30, and 20 of 20 in the control logic).
+The order of spoke words and scroll clears (section Order of spoke words and clears) is judged
+in ``+test=scroll``. The scoreboard puts a clear after every word accepted five or more cycles
+before the chart and trail words that start its frame are both taken, and before every word
+accepted after the handshake of the pixel that carries ``pix_sof``. A word accepted in between
+may fall on either side, so the bench does not check the exact cycle of the mark that the
+interface gives. The run ends with updates of both radars applied at a frame start while the
+initial clear runs, with both write buffers full of words on the exposed cells. The 18 words of
+each radar accepted before the frame start must end at level zero, and the later words keep
+their levels.
+
+All twelve runs passed at commit 5be3997 (``signoff run signoff/rvc_slice.toml --only
+lock,design,bench,coverage,mutants`` in the landing check of a fresh clone), with 99.25% of
+lines and 98.98% of branches covered and every drawn mutant caught (30 of 30, and 20 of 20 in
+the control logic).
 
 Open limitations
 ================

@@ -60,3 +60,45 @@ proved equivalent, three set aside by the tool's rule), 99.25% of lines and 98.9
 branches, 27.6 s of simulation for the twelve runs. The one mutant drawn in
 ``rvc_compositor_address`` (``expose_active`` stuck at 1) was caught by backpressure seed 2.
 The draw did not take the new read term, whose loss the display run catches as shown above.
+
+Write buffer count at the frame mark
+------------------------------------
+
+``rvc_spoke_write`` counts the words it holds (skid buffer, FIFO and dispatch register) in
+``held_count``, and the scroll unit's frame mark copies that count into ``before_count``, the
+number of words that must still go before the scroll clear. With the line ``held_count <=
+held_count_next;`` removed the count stays at zero, so the mark loads only the words accepted
+less those leaving in the mark's own cycle. The queued words are then written after the clear,
+or, when more words leave than enter in that cycle, the count wraps to 31 and later words go
+before it. Every run passed with this fault on commit ec7e7b1.
+
+Copies of that tree with and without the fault, each with a print at each frame mark, showed
+why. The fault changed the count at two of the scroll run's ten marks (six updates, four of
+them on both radars). In the case with a full spoke FIFO the mark loaded 0 against 18. There
+every word goes to bank 1, and the move from column 4 to 12 exposes memory columns 4 to 11, so
+only word column 1, one word in 16, falls on exposed cells. At the move to column 152 each radar
+loaded 1 against 3, so two random words of each went after the clear. The run's later updates
+expose most cells again (radar B's with ``clear_all``) before any whole frame is judged, and no
+judged pixel showed the late words.
+
+The scroll run now ends with a core reset and 40 spoke words per radar on exposed cells, each on
+a bank word of its own (radar A memory columns 0 to 7, radar B memory rows 0 to 3). Both updates
+are written and the frame starts while the initial clear runs. Until the mark no word leaves a
+write buffer, which is full, so no word enters or leaves in the mark's cycle and the fault gives
+a count of zero against 18, whatever the cycle. The 18 words per radar accepted before the frame
+start must be written before the clear and end at level zero, and the words accepted later keep
+their levels. A frame after the masking has ended judges every bank word.
+
+On a copy of the tree with the fault the scroll run failed with 584 failures, the first one::
+
+    BENCH FAIL 1725027.2 ns cycle 129371: cycle 129243 pixel line 8 column 744: got 76e659,
+        ... radar A bank 0 address 32 cell 0 levels 00 masked ... [radar A traffic: spoke mask f
+        levels 8114 at 126784; clear cells 1111 in 126937..126957;]
+
+The other eleven runs passed there. With radar A's update left unchanged in a scratch copy of
+the bench, radar B alone failed 215 times. On the unchanged RTL all twelve runs pass, and the
+run's note gives 18 words accepted before the frame start for each radar. The scroll run now
+simulates 2.19 ms instead of 1.69 ms, and the twelve runs together about 15.6 ms instead of 15.1
+ms (the last note of each run). Their wall time was not measured on a quiet machine. With a
+layout run on eight threads alongside, ``rtl_simulation_s`` read 35.6 and 36.3 s for the new
+bench and 24.5 and 42.7 s for the old one within the same hour.

@@ -740,3 +740,13 @@ typical-only model and are estimates.
      - DRC clean, 0 markers, 0 antenna nets
      - 531,930 (sign-off)
      - `release runs <release_runs.rst>`_
+   * - release run: one ``make signoff`` in one go, clean clone, 3 h 19 min beside other runs; SIGNOFF PASS 29, record 17 of 17
+     - ec7e7b1
+     - sign-off
+     - +0.611 (sign-off)
+     - 0.000
+     - +0.045 (sign-off)
+     - 0
+     - DRC clean, 0 markers, 0 antenna nets
+     - 531,930 (sign-off)
+     - `release runs <release_runs.rst>`_

@@ -55,7 +55,7 @@ their typical-only model and are estimates.
 | slew, capacitance and fanout | the kit's and the SDC's limits | no miss at any corner in either mode | sign-off electrical, release run |
 | route stage | one detailed route and at most one small diode round | 28 min routing and 11 min for one diode round at eight threads, 0 markers | clean-clone run of 269846b |
 | release run | `make signoff` in one go, under four hours | 2 h 14 min from a clean clone of 96c3671 (release 1.5's flow and RTL, older record), byte-identical databases | run records *Release runs* |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS rvc_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` in `make signoff` of b0fda6b | release run |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS rvc_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` in `make signoff` of b0fda6b and in a clean-clone `make signoff` of ec7e7b1 | release runs |
 
 Run records are in `runs/`, with the table of runs in `runs/index.rst`.
 
@@ -72,8 +72,11 @@ diode, and the ECO now mends antennas with diodes in free sites beside the gates
 release 1.4, in a clean clone with an empty HOME took 2 h 14 min in one go and rebuilt every
 database from synthesis to `6_final.odb` byte for byte (`cmp`; the SPEF differs in its date
 line and the GDS in 1,908 bytes, which were not read further). Its sign-off failed on the record
-alone, as expected at that commit. A clean-clone `make signoff` of b0fda6b itself has not been
-run.
+alone, as expected at that commit. A clean-clone `make signoff` of ec7e7b1, which differs from
+b0fda6b only in documents, run records and the wording of the pending row, ended `SIGNOFF PASS
+rvc_slice: 29 passed` with the record 17 of 17 in one go (3 h 19 min, partly beside other
+runs), with release 1.5's figures (setup +0.611 ns, hold +0.045 ns, 134.7 mW) and the same ECO
+antenna rounds.
 
 The hand-off views are built by `make views` into `build/flow/views`: the GDS, the abstract
 LEF with the L-shaped outline, Liberty at the slow, typical and fast corners, the netlist with
@@ -119,8 +122,8 @@ again, and the clean-clone run of 96c3671 every database of release 1.5.
 
 Open: the placement estimate of wire delay, which five calibrations have missed because one
 resistance per micron of Steiner length cannot follow which long nets come out worst and on
-which layers they run, while new figures move the placement that they are fitted on; a
-clean-clone `make signoff` of b0fda6b itself; the three buffers beside gates that
+which layers they run, while new figures move the placement that they are fitted on; the three
+buffers beside gates that
 the ECO adds after its timing repair, which sign-off then timed with +0.611 ns; and two radars
 that move by different numbers of rows (*rvc_slice specification*, section Open limitations).
 

@@ -102,3 +102,9 @@ simulates 2.19 ms instead of 1.69 ms, and the twelve runs together about 15.6 ms
 ms (the last note of each run). Their wall time was not measured on a quiet machine. With a
 layout run on eight threads alongside, ``rtl_simulation_s`` read 35.6 and 36.3 s for the new
 bench and 24.5 and 42.7 s for the old one within the same hour.
+
+In gate simulation the new case passes as well. ``make signoff`` of e78e467, in the clean clone
+of ec7e7b1 after its own run, so that every layout stage was found unchanged, ran every bench
+run on the synthesized and the final netlist from three random starts and from all ones
+(``gatesim 24 of 24 items passed``), and each scroll run on the final netlist noted 18 and 18
+words accepted before the frame start.

@@ -750,3 +750,13 @@ typical-only model and are estimates.
      - DRC clean, 0 markers, 0 antenna nets
      - 531,930 (sign-off)
      - `release runs <release_runs.rst>`_
+   * - ``make signoff`` in the clone of ec7e7b1, every stage unchanged, new bench case; SIGNOFF PASS 29, record 17 of 17, 38 min
+     - e78e467
+     - sign-off
+     - +0.611 (sign-off)
+     - 0.000
+     - +0.045 (sign-off)
+     - 0
+     - DRC clean, 0 markers, 0 antenna nets
+     - 531,930 (sign-off)
+     - `release runs <release_runs.rst>`_

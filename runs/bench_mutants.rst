@@ -87,11 +87,11 @@ are written and the frame starts while the initial clear runs. Until the mark no
 write buffer, which is full, so no word enters or leaves in the mark's cycle and the fault gives
 a count of zero against 18, whatever the cycle. The 18 words per radar accepted before the frame
 start must be written before the clear and end at level zero, and the words accepted later keep
-their levels. A frame after the masking has ended judges every bank word. Two bench-timing checks keep
-the case meaningful, and each was seen failing in a scratch copy of the bench: with no radar A
-word queued (``bench timing: radar 0 accepted no word before the frame start``) and with the
-frame start delayed by 3,000 cycles, past ``init_done`` (``bench timing: no STATUS poll after
-the frame start saw init_done low``).
+their levels. A frame after the masking has ended judges every bank word. Two bench-timing
+checks keep the case meaningful, and each was seen failing in a scratch copy of the bench: with
+no radar A word queued (``bench timing: radar 0 accepted no word before the frame start``) and
+with the frame start delayed by 3,000 cycles, past ``init_done`` (``bench timing: no STATUS poll
+after the frame start saw init_done low``).
 
 On a copy of the tree with the fault the scroll run failed with 584 failures, the first one::
 

@@ -123,9 +123,9 @@ again, and the clean-clone run of 96c3671 every database of release 1.5.
 Open: the placement estimate of wire delay, which five calibrations have missed because one
 resistance per micron of Steiner length cannot follow which long nets come out worst and on
 which layers they run, while new figures move the placement that they are fitted on; the three
-buffers beside gates that
-the ECO adds after its timing repair, which sign-off then timed with +0.611 ns; and two radars
-that move by different numbers of rows (*rvc_slice specification*, section Open limitations).
+buffers beside gates that the ECO adds after its timing repair, which sign-off then timed
+with +0.611 ns; and two radars that move by different numbers of rows (*rvc_slice specification*,
+section Open limitations).
 
 Release 1.2 is commit 33f34f6 (`SIGNOFF PASS` in one `make signoff`, 2 h 9 min, both
 correlation targets missed).
